@@ -21,8 +21,25 @@ ROUTER := /usr/local/bin/laypnr
 # The -o words keep make from redoing synthesis, whose inputs the stock rules can't see.
 define stock_flow
 $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(2) \
-	OPENROAD_EXE=$(ROUTER) -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc
+	OPENROAD_EXE=$(ROUTER) $(ROUTER_VARS_$(1)) -o $(3)/1_2_yosys.v -o $(3)/1_2_yosys.sdc
 endef
+
+# Settings that only this router takes
+# The slice's detailed routing mends antennas with metal bridges alone, since the router's own cure
+# would put diodes on input nets. The top's routed timing repair is a hook of this folder.
+HOOKS := $(abspath tools/hooks)
+ROUTER_VARS_swc_slice := DETAILED_ROUTE_ARGS='-bridge_antennas -verbose 1 -drc_report_iter_step 5'
+ROUTER_VARS_swc_top := POST_DETAIL_ROUTE_TCL=$(HOOKS)/top_post_route.tcl
+
+# Write a checksum list of some files, replaced only when their content changes
+# Stages then start again after a real change, and not after a checkout or a touched file.
+define content_stamp
+	mkdir -p $(@D)
+	{ sha256sum $(2); echo '$(1)'; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+FORCE:
+.PHONY: FORCE
 
 .PHONY: synth-slice synth-top place-slice place-top route-slice views-slice check-slice check-top \
 	floorplan-check-slice floorplan-check-top ci-flow counts-slice counts-top timing-slice timing-top \
@@ -30,7 +47,9 @@ endef
 	placed-def-slice placed-def-top
 
 # Slice synthesis
-$(SLICE_BUILD)/synth/swc_slice.v: $(RTL_FILES) constraints/swc_slice.sdc tools/synth.tcl
+$(SLICE_BUILD)/synth/inputs.sha256: FORCE
+	$(call content_stamp,,$(RTL_FILES) constraints/swc_slice.sdc tools/synth.tcl)
+$(SLICE_BUILD)/synth/swc_slice.v: $(SLICE_BUILD)/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(SYNTH_ENV) gatesyn --run-record $(@D)/swc_slice.run.json tools/synth.tcl swc_slice $(@D) \
 		> $(@D)/swc_slice.log 2>&1 || { rm -f $@; tail -40 $(@D)/swc_slice.log; exit 1; }
@@ -38,8 +57,10 @@ $(SLICE_BUILD)/synth/swc_slice.v: $(RTL_FILES) constraints/swc_slice.sdc tools/s
 synth-slice: $(SLICE_BUILD)/synth/swc_slice.v
 
 # Top synthesis, with the slices as hardened blocks from their slow view
-$(TOP_BUILD)/synth/swc_top.v: $(RTL_FILES) constraints/swc_top.sdc tools/synth.tcl \
-		$(SLICE_VIEWS)/swc_slice_slow.lib $(SLICE_VIEWS)/swc_slice.lef
+$(TOP_BUILD)/synth/inputs.sha256: $(SLICE_VIEWS)/swc_slice_slow.lib $(SLICE_VIEWS)/swc_slice.lef FORCE
+	$(call content_stamp,,$(RTL_FILES) constraints/swc_top.sdc tools/synth.tcl $(SLICE_VIEWS)/swc_slice_slow.lib \
+		$(SLICE_VIEWS)/swc_slice.lef)
+$(TOP_BUILD)/synth/swc_top.v: $(TOP_BUILD)/synth/inputs.sha256
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SLICE_VIEW_DIR=$(SLICE_VIEWS) gatesyn --run-record $(@D)/swc_top.run.json \
 		tools/synth.tcl swc_top $(@D) > $(@D)/swc_top.log 2>&1 || { rm -f $@; tail -40 $(@D)/swc_top.log; exit 1; }
@@ -61,16 +82,21 @@ counts-top: $(SLICE_VIEWS)/swc_slice_slow.lib
 # A new netlist or a changed layout script drops every saved stage, because -o hides the netlist's age
 # from the stock rules. To restart from one stage by hand, run its do- target of the stock flow.
 SLICE_LAYOUT_INPUTS := $(wildcard flow/swc_slice/*) $(filter-out flow/scripts/top_%,$(wildcard flow/scripts/*))
-TOP_LAYOUT_INPUTS := $(wildcard flow/swc_top/* flow/scripts/*)
-$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/synth/swc_slice.v constraints/swc_slice.sdc $(SLICE_LAYOUT_INPUTS)
+TOP_LAYOUT_INPUTS := $(wildcard flow/swc_top/* flow/scripts/* tools/hooks/top_*)
+$(SLICE_BUILD)/layout_inputs.sha256: $(SLICE_BUILD)/synth/swc_slice.v FORCE
+	$(call content_stamp,$(ROUTER_VARS_swc_slice),$< constraints/swc_slice.sdc $(SLICE_LAYOUT_INPUTS))
+$(TOP_BUILD)/layout_inputs.sha256: $(TOP_BUILD)/synth/swc_top.v FORCE
+	$(call content_stamp,$(ROUTER_VARS_swc_top),$< constraints/swc_top.sdc $(TOP_LAYOUT_INPUTS) \
+		$(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib $(SLICE_VIEWS)/swc_slice_fast.lib)
+$(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/layout_inputs.sha256
 	mkdir -p $(@D)
 	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_* $(@D)/4_* $(@D)/5_* $(@D)/6_*
-	cp $< $@
+	cp $(SLICE_BUILD)/synth/swc_slice.v $@
 	cp constraints/swc_slice.sdc $(@D)/1_2_yosys.sdc
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/synth/swc_top.v constraints/swc_top.sdc $(TOP_LAYOUT_INPUTS)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/layout_inputs.sha256
 	mkdir -p $(@D)
-	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_*
-	cp $< $@
+	rm -f $(@D)/1_synth.* $(@D)/2_* $(@D)/3_* $(@D)/4_* $(@D)/5_* $(@D)/6_*
+	cp $(TOP_BUILD)/synth/swc_top.v $@
 	cp constraints/swc_top.sdc $(@D)/1_2_yosys.sdc
 
 # Floorplan to global placement and the resizer, a database saved after each step
