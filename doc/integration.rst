@@ -27,7 +27,11 @@ The block has two supplies and a common ground.
      - shared
      -
 
-Each rail enters at five taps on TopMetal2, spread along the die. The card switches
+Each rail enters at five taps on TopMetal2, spread along the die at a tenth, three
+tenths, half, seven tenths and nine tenths of its width: ``VDD`` on a stripe in
+the north band, ``VDD_SW`` on a stripe over the middle of the slice row, and
+``VSS`` on the wide stripe along the slice row's north edge (``make taps-top``
+prints their positions from the routed layout). The card switches
 ``VDD_SW`` on ``pwr_req`` and reports it on ``pwr_good``. ``pwr_good`` may change
 at any time, and the block synchronizes it. The card must keep ``VDD_SW`` up while
 ``pwr_req`` is 1 and may drop it only after ``pwr_req`` falls. Isolation is always

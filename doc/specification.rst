@@ -528,6 +528,24 @@ only at 20 rows, where the own area reads 36.8% against the 52% target. That
 miss is open: the east-west wiring needs either fewer wires through the band or
 more routing resource above it, not more rows.
 
+Power grid
+~~~~~~~~~~
+
+The top's cells take their supplies from Metal1 rails, joined by TopMetal1 straps
+every 75.6 um to horizontal TopMetal2 stripes, which are the block's supply pins.
+The slices bring their own TopMetal1 grid, whose straps are their ``VDD_SW`` and
+``VSS`` pins, and the TopMetal2 stripes cross them with a via at each crossing.
+No top TopMetal1 may cross a slice, so the band and the slice row meet only
+through the channels and through one ``VSS`` stripe laid across the slice row's
+north edge, which reaches down over the slices' pins and up over the band's
+straps. ``VSS`` carries the current of both domains, so its stripes are 12 um
+wide, and the ``VDD`` and ``VDD_SW`` stripes 4 um, all at a pitch of about
+40 um. The pin strip has a ``VDD`` stripe and a narrow ``VSS`` stripe of its own.
+Each rail's five taps lie on one stripe: ``VDD`` in the band, ``VDD_SW`` over the
+middle of the slice row and ``VSS`` on the stripe along the slice row's north
+edge. Without that stripe the band's ``VSS`` current had to pass the three
+channels, and the drop there was 3.3% against the 0.8% that the top may take.
+
 Clocking and port budgets
 -------------------------
 

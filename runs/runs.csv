@@ -18,7 +18,7 @@ f0,flat,3_4_place_resized,0.70,0.00,-0.63,,not routed,,,project_checks.rst,top a
 f1,flat,6_final,0.01,0.00,-0.02,,,,,project_checks.rst,routed top at commit 98504cd over four s7 slices; flow SPEF of both levels; worst over every mode and both corners; hold miss scan_in[9] in scan_shift fast; clock skew 0.374 ns
 f2,flat,6_final,-0.40,-1.39,-0.14,,,,,project_checks.rst,top routed again at 08:42 from uncommitted layout settings over four s7 slices; flow SPEF; setup miss bridge to slice register bus on clk; hold misses on north inputs and scan_in[9]; clock skew 0.483 ns
 f3,flat,6_final,-0.59,-4.17,-0.09,,,,,project_checks.rst,top routed again at 08:58 from uncommitted layout settings over four s7 slices; flow SPEF; setup miss u_regfile.access_slice to response_rdata; hold misses ps_mask and scan_in[9]; clock skew 0.350 ns
-t7,swc_top,5_1_grt,0.28,0.00,0.10,no pin access,not routed,,,top_route.rst,earlier slice abstract: obstructions below its outline shut in all 768 south pins (DRT-0073); timing after the tree and its repair
+t7,swc_top,5_1_grt,0.28,0.00,0.10,no pin access,not routed,,,top_route.rst,earlier slice abstract: obstructions below its outline shut in all 768 south pins; timing after the tree and its repair
 t8,swc_top,5_1_grt,0.18,0.00,0.10,655 nets across the slice row,not routed,,,top_route.rst,band 10 rows; global placement spread band logic into the strip and channels
 t9,swc_top,5_1_grt,-0.45,,0.10,22% of die over (Metal3 106.8%),not routed,,,top_route.rst,strip and channels closed to global placement; port cells moved into the strip
 t10,swc_top,5_1_grt,-0.51,,0.10,13.3% of die over (Metal3 89.2%),not routed,,,top_route.rst,band 16 rows and placement density 0.55

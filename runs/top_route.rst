@@ -12,13 +12,8 @@ Slice pins shut in
 ------------------
 
 Run t7 stopped at global routing with no access point for any of the 768
-south pins of the slices::
-
-   [ERROR DRT-0073] No access point for u_slice3/tg_code[0] (swc_slice).
-   768 pins have none ... Fixed metal, fill, blockages, neighbours or the die's
-   edge shut them in.
-
-The slice abstract's obstructions ran from y = -0.63 um, below the outline, and
+south pins of the slices (the router's message is quoted in ``tools/``,
+under log excerpts). The slice abstract's obstructions ran from y = -0.63 um, below the outline, and
 covered the pins' outer edges. The slice was rebuilt with every shape inside
 its die. Until then the top ran on a copy of the abstract clipped at the
 outline, which no later run uses.
@@ -26,11 +21,9 @@ outline, which no later run uses.
 Logic in the strip and channels
 -------------------------------
 
-With the pins open, run t8 (band of 10 rows) failed global routing::
-
-   [WARNING GRT-1285] 655 nets must cross the edge of the area from (0.0, 0.0)
-   to (6810.7, 381.6) um, but at these settings the router counts 198 tracks
-   across it, so the route can't finish.
+With the pins open, run t8 (band of 10 rows) failed global routing: 655 nets
+had to cross the north edge of the slice row, where the router counted 198
+tracks.
 
 Global placement had spread the band's logic into the pin strip and the three
 slice channels (133 clock sinks below the slice row, among them the histogram
@@ -128,10 +121,8 @@ had estimated +0.40 ns. The path is the register file's read response
 (``u_regfile.access_slice[1]`` to ``u_regfile.response_rdata[5]``), whose
 one-drive gates carry 0.07 to 0.12 pF of band wiring at slews of 0.8 to
 1.1 ns. A timing repair on extracted parasitics after detailed routing
-(``flow/scripts/top_post_route.tcl``) closed it in one round::
-
-   [INFO RCX-0910] Routed: setup slack -0.586, total -4.110, hold slack 0.035, pins at or over limits 2.
-   [INFO RCX-0911] Round 1 kept: setup slack 0.047, total 0.000, hold slack 0.099, pins at or over limits 0.
+(a hook of the make include in ``tools/``) closed it in one round, from
+-0.586 ns to +0.047 ns with hold at +0.099 ns on its own extraction.
 
 Run t17 is t16 with that repair; its detailed routing again ends with no
 marker and no antenna violation.

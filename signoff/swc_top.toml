@@ -10,9 +10,9 @@ gds = "build/flow/swc_top/results/ihp-sg13g2/swc_top/base/6_final.gds"
 # Supply taps: five on TopMetal2 for each rail, spread along the die (make taps-top prints them from
 # the routed database)
 [power]
-sources.VDD = [["TopMetal2", 683.09, 402.00], ["TopMetal2", 2049.26, 402.00], ["TopMetal2", 3415.44, 402.00], ["TopMetal2", 4781.62, 402.00], ["TopMetal2", 6147.79, 402.00]]
-sources.VDD_SW = [["TopMetal2", 683.09, 202.00], ["TopMetal2", 2049.26, 202.00], ["TopMetal2", 3415.44, 202.00], ["TopMetal2", 4781.62, 202.00], ["TopMetal2", 6147.79, 202.00]]
-sources.VSS = [["TopMetal2", 683.09, 302.00], ["TopMetal2", 2049.26, 302.00], ["TopMetal2", 3415.44, 302.00], ["TopMetal2", 4781.62, 302.00], ["TopMetal2", 6147.79, 302.00]]
+sources.VDD = [["TopMetal2", 683.09, 410.44], ["TopMetal2", 2049.26, 410.44], ["TopMetal2", 3415.44, 410.44], ["TopMetal2", 4781.62, 410.44], ["TopMetal2", 6147.79, 410.44]]
+sources.VDD_SW = [["TopMetal2", 683.09, 222.92], ["TopMetal2", 2049.26, 222.92], ["TopMetal2", 3415.44, 222.92], ["TopMetal2", 4781.62, 222.92], ["TopMetal2", 6147.79, 222.92]]
+sources.VSS = [["TopMetal2", 683.09, 397.44], ["TopMetal2", 2049.26, 397.44], ["TopMetal2", 3415.44, 397.44], ["TopMetal2", 4781.62, 397.44], ["TopMetal2", 6147.79, 397.44]]
 
 [[inserted]]
 hold = { scan_en = 0 }

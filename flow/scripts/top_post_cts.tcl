@@ -4,7 +4,7 @@
 # The stock flow has dropped SDC_FILE by this step, so the path comes under a name of its own.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
-read_sdc $::env(TOP_CONSTRAINTS)
+read_sdc -mode func $::env(TOP_CONSTRAINTS)
 estimate_parasitics -placement
 
 # Delay the control clock's tree until it meets the core clock's at the bridge
@@ -28,6 +28,10 @@ for {set added 0} {$added < 24} {incr added} {
   insert_buffer -net $port_net -buffer_cell sg13g2_buf_4 -buffer_name ctl_clk_delay$added -net_name ctl_clk_delay$added
   estimate_parasitics -placement
 }
+
+# Add the repair's extra hold at the control port and the scan_shift mode
+source $::env(TOP_SCRIPTS)/top_repair_modes.tcl
+estimate_parasitics -placement
 
 # Report the tree before repair
 report_clock_skew

@@ -2,7 +2,8 @@
 
 # Print five TopMetal2 taps for each rail, spread along the die, as sign-off power sources
 # Each tap lies on the rail's stripe nearest the middle of the loads it feeds: VDD in the band,
-# VDD_SW over the middle of the slice row and VSS at the middle of the die.
+# VDD_SW over the middle of the slice row, and VSS on the stripe along the slice row's north edge,
+# which joins the band's straps to the slices' pins.
 read_db $::env(TAPS_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,7 +12,7 @@ set slice [[$block findInst u_slice0] getBBox]
 set targets [dict create \
   VDD [expr {[$slice yMax] + 20 * $dbu}] \
   VDD_SW [expr {([$slice yMin] + [$slice yMax]) / 2}] \
-  VSS [expr {([$die yMin] + [$die yMax]) / 2}]]
+  VSS [$slice yMax]]
 
 dict for {name target} $targets {
   set best ""

@@ -61,6 +61,14 @@ proc scan_keep_stages_together {flops} {
   return $rest
 }
 
+# Keep repairs off a scan port's buffer and its port net
+# Under case analysis in func the scan ports look idle, so setup repair would take the buffer out,
+# and hold repair in scan_shift would put delay cells between it and the port.
+proc scan_keep_buffer {buffer port_net} {
+  $buffer setDoNotTouch 1
+  $port_net setDoNotTouch 1
+}
+
 # Give a scan port a buffer next to it
 # An input returns the new net on the core side; an output is driven from the given net.
 proc scan_port_buffer {port_name {driver_net ""}} {
@@ -78,6 +86,7 @@ proc scan_port_buffer {port_name {driver_net ""}} {
     set core_net [odb::dbNet_create $::scan_block "${stem}core"]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm X] connect $core_net
+    scan_keep_buffer $buffer $port_net
     return $core_net
   }
 
@@ -93,6 +102,7 @@ proc scan_port_buffer {port_name {driver_net ""}} {
   }
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm X] connect $port_net
+  scan_keep_buffer $buffer $port_net
   return $port_net
 }
 
@@ -111,17 +121,28 @@ foreach inst [$::scan_block getInsts] {
   dict lappend flops_by_clock $clock $inst
 }
 
-# Order the core clock flops from the east end westward, since the scan ports lie on the east edge,
-# and cut them into an east chain and a west chain of equal length
-set core_flops [scan_keep_stages_together [scan_order [dict get $flops_by_clock clk] 1]]
-set half [expr {[llength $core_flops] / 2}]
+# Order the core clock flops as two chains, the south half in chain 9 and the north half in chain 8
+# Each chain runs west along its lower half and back east along its upper half, so that it starts
+# and ends next to its ports on the east edge.
+proc scan_loop {flops} {
+  set by_height [lmap flop $flops {list [lindex [scan_location $flop] 1] $flop}]
+  set sorted [lmap entry [lsort -real -index 0 $by_height] {lindex $entry 1}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [scan_order [lrange $sorted 0 [expr {$half - 1}]] 1] [scan_order [lrange $sorted $half end] 0]
+}
+set by_height [lmap flop [dict get $flops_by_clock clk] {list [lindex [scan_location $flop] 1] $flop}]
+set core_sorted [lmap entry [lsort -real -index 0 $by_height] {lindex $entry 1}]
+set half [expr {[llength $core_sorted] / 2}]
+set south [scan_loop [lrange $core_sorted 0 [expr {$half - 1}]]]
+set north [scan_loop [lrange $core_sorted $half end]]
+set core_flops [scan_keep_stages_together [concat $south $north]]
 if {[scan_first_stage [[lindex $core_flops [expr {$half - 1}]] getName]]} {
   incr half
 }
 set chains [list \
   9 [lrange $core_flops 0 [expr {$half - 1}]] \
   8 [lrange $core_flops $half end] \
-  10 [scan_keep_stages_together [scan_order [dict get $flops_by_clock ctl_clk] 1]]]
+  10 [scan_keep_stages_together [scan_loop [dict get $flops_by_clock ctl_clk]]]]
 
 # Stitch each chain from its scan input through every flop to its scan output
 foreach {chain flops} $chains {
@@ -141,9 +162,11 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set bterm [$::scan_block findBTerm "scan_in\[$chain\]"]
   set port_net [$bterm getNet]
   set loads [$port_net getITerms]
-  set core_net [scan_port_buffer "scan_in\[$chain\]"]
   foreach load $loads {
     $load disconnect
+  }
+  set core_net [scan_port_buffer "scan_in\[$chain\]"]
+  foreach load $loads {
     $load connect $core_net
   }
 }

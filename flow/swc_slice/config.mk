@@ -81,8 +81,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_groute.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_droute.tcl
-# The router mends antennas with bridges alone, since its own cure would put diodes on input nets.
-export DETAILED_ROUTE_ARGS = -bridge_antennas -verbose 1 -drc_report_iter_step 5
+# The make include sets the detailed router to mend antennas with metal bridges alone.
 
 # Finishing
 # Plain fill only, since decap cells break the Metal1 spacing rule beside routed wires.

@@ -63,6 +63,7 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/keepouts.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_cut_rows.tcl
 export PRE_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_trim_rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/swc_top/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_strip_vss.tcl
 
 # Placement
 # Global placement keeps to the band and the histogram row; the port cells are moved into the pin
@@ -95,7 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_antenna_diodes.tc
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Timing is repaired once more on extracted parasitics after detailed routing.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_route.tcl
+# The routed timing repair is a hook that the make include names.
 
 # Finishing: plain fill cells, since decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,25 @@
+# Top repair modes
+
+# Ask the control port's outputs for 0.5 ns more hold
+# Sign-off times their hold against both ends of the control clock's source latency (+-0.25 ns)
+# with no credit for the common clock path, which the repair here would otherwise give.
+set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp*
+  axi_rvalid}]
+set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.5 $axi_outputs
+
+# Hold data slews to 0.6 ns
+# Sign-off's slow corner reads wires with about 11% more resistance and capacitance than the flow's
+# extraction, which costs most where weak gates drive long band wires at slews of 1 ns and more.
+set_max_transition 0.6 [current_design]
+
+# Time scan_shift as a second mode at both corners
+# Case analysis in func holds the scan inputs and every scan data pin, so repair sees the shift
+# paths' hold and the scan nets' loads only in this mode.
+set ::SIGNOFF_MODE scan_shift
+read_sdc -mode scan_shift $::env(TOP_CONSTRAINTS)
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode scan_shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+set ::SIGNOFF_MODE func
+set_mode func
+
