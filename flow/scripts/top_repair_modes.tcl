@@ -1,11 +1,15 @@
 # Top repair modes
 
-# Ask the control port's outputs for 0.5 ns more hold
+# Ask the control port's inputs and outputs for 0.5 ns more hold
 # Sign-off times their hold against both ends of the control clock's source latency (+-0.25 ns)
 # with no credit for the common clock path, which the repair here would otherwise give.
+set control [at_mean_arrival ctl_clk]
+set axi_inputs [get_ports {axi_awaddr* axi_awprot* axi_awvalid axi_wdata* axi_wstrb* axi_wvalid axi_bready
+  axi_araddr* axi_arprot* axi_arvalid axi_rready}]
 set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp*
   axi_rvalid}]
-set_output_delay {*}[at_mean_arrival ctl_clk] -min -0.5 $axi_outputs
+set_input_delay {*}$control -min -0.5 $axi_inputs
+set_output_delay {*}$control -min -0.5 $axi_outputs
 
 # Hold data slews to 0.6 ns
 # Sign-off's slow corner reads wires with about 11% more resistance and capacitance than the flow's

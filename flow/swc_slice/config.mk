@@ -86,5 +86,8 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/antenna_droute.tcl
 # Finishing
 # Plain fill only, since decap cells break the Metal1 spacing rule beside routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# The final extraction, whose parasitics the timing views and the flat checks read, takes the
+# technology LEF's via resistance, as sign-off does.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/lef_via_resistance.tcl
 export PWR_NETS_VOLTAGES = VDD_SW 1.08
 export GND_NETS_VOLTAGES = VSS 0.0

@@ -73,7 +73,7 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_pre_place.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
 
 # Port cells into the strip, and scan chains stitched by location once the cells have their first places
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_place.tcl
@@ -100,3 +100,6 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finishing: plain fill cells, since decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The final extraction, whose parasitics the timing views and the flat checks read, takes the
+# technology LEF's via resistance, as sign-off does.
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/scripts/lef_via_resistance.tcl
