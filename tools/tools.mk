@@ -314,31 +314,27 @@ image-top-routed: | $(SLICE_VIEWS)/swc_slice.lef
 
 # Hand-off
 #
-# The top's timing views at three corners, their parasitics and the abstract come from its routed database,
-# one corner a session. The session must read 6_final.odb, extract the corner's parasitics and write
-# swc_top_CORNER.lib, swc_top_CORNER.spef and, once, swc_top.lef into VIEW_DIR. flow/scripts/write_views.tcl
-# writes only the slice's views from its placed database so far, so the target stops with a message until
-# that script takes LEVEL.
+# The top's timing views at three corners and its abstract come from its routed database, one corner a
+# session, like the slice's. Its parasitics are the flow's own extraction of the routed top, which the
+# kit's rules give as one nominal set, so the hand-off has one SPEF.
 
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_CORNERS := slow typ fast
-TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/swc_top_$(corner).lib \
-	$(TOP_VIEWS)/swc_top_$(corner).spef) $(TOP_VIEWS)/swc_top.lef
+TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/swc_top_$(corner).lib) \
+	$(TOP_VIEWS)/swc_top.lef $(TOP_VIEWS)/swc_top.spef
 
 .PHONY: views-top
 
-$(TOP_VIEWS)/swc_top_slow.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/write_views.tcl constraints/swc_top.sdc
-	@grep -q 'env(LEVEL)' flow/scripts/write_views.tcl || { \
-		echo "views-top: flow/scripts/write_views.tcl writes only the slice's views; the top's need it to take"; \
-		echo "views-top: LEVEL=swc_top, read 6_final.odb and write swc_top_CORNER.lib, swc_top_CORNER.spef and swc_top.lef"; \
-		exit 1; }
+$(TOP_VIEWS)/swc_top_slow.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/read_corner.tcl \
+		constraints/swc_top.sdc
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
 		LEVEL=swc_top VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) LEVEL_RESULTS=$(TOP_RESULTS) \
-		LEVEL_DB=$(TOP_RESULTS)/6_final.odb SLICE_VIEW_DIR=$(SLICE_VIEWS) \
-		PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
-		$(ROUTER) -exit flow/scripts/write_views.tcl || { rm -f $@; exit 1; }; \
+		SLICE_VIEW_DIR=$(SLICE_VIEWS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
+		$(ROUTER) -exit flow/scripts/write_views.tcl > $(TOP_VIEWS)/swc_top_$$corner.log 2>&1 || \
+		{ tail -20 $(TOP_VIEWS)/swc_top_$$corner.log; rm -f $@; exit 1; }; \
 	done
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/swc_top.spef
 	@for view in $(TOP_VIEW_FILES); do \
 		test -s $$view || { echo "views-top: $$view was not written"; rm -f $@; exit 1; }; \
 	done

@@ -8,17 +8,7 @@ read_sdc -mode func $::env(TOP_CONSTRAINTS)
 source $::env(TOP_SCRIPTS)/top_repair_modes.tcl
 
 # Give the vias the technology LEF's resistance again
-# The platform's RC script lowers it tenfold, with which the memory test engine's compare path read
-# 1.17 ns faster than on sign-off's extraction, which takes the LEF's values.
-set tech_lef [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
-set tech_text [read $tech_lef]
-close $tech_lef
-foreach {- layer body} [regexp -all -inline {\nLAYER (\S+)\s*\n(.*?)\nEND \1\M} $tech_text] {
-  if {[regexp {TYPE\s+CUT} $body] && [regexp {\n\s*RESISTANCE\s+([0-9.]+)\s*;} $body -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-    puts "top_post_route: $layer $ohms ohm a cut"
-  }
-}
+source $::env(TOP_SCRIPTS)/lef_via_resistance.tcl
 
 # Repair setup, hold and limits on extracted parasitics, routing the changes again
 # Every net is extracted exactly, with the wires' resistance from the technology LEF. Sign-off still
