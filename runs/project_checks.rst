@@ -377,3 +377,27 @@ flow's repair does not see because it repairs hold in ``func`` only, where
 extraction, read -1.29 ns of setup in ``func`` where this check reads +0.047 ns
 on the flow's parasitics; that gap between the two extractions is not explained
 yet.
+
+Run f5, on the layouts of s7 and t22
+------------------------------------
+
+``make checks`` ran on the routed slice of run s7 and the routed top of run t22,
+whose final extraction of both levels now takes the technology LEF's via
+resistance (see ``top_closure.rst``). Every check passed. Scan shift through all
+11 chains (850 and 851 flops in each slice's chains, 1,093, 1,093 and 154 in the
+top's), the reset run and the isolation run passed. Skew read 0.484 ns on
+``clk`` over 8,990 registers of the top and the slices, 0.079 ns on ``ctl_clk``,
+and 0.369 ns over the 24 SRAM clock pins, which are listed but not judged::
+
+   mode        corner    setup WNS  setup TNS   hold WNS   hold TNS
+   func        slow          0.190      0.000      0.211      0.000
+   func        fast          1.482      0.000      0.062      0.000
+   slices_off  slow          0.190      0.000      0.211      0.000
+   slices_off  fast          1.482      0.000      0.062      0.000
+   scan_shift  slow          5.435      0.000      0.212      0.000
+   scan_shift  fast          6.617      0.000      0.062      0.000
+
+The shift hold miss of f4 is gone, since the top's repair now times
+``scan_shift`` as a second mode. The gap between the flow's extraction and
+sign-off's that f4 left open was the via resistance, which the platform's RC
+script set to a tenth of the LEF's.

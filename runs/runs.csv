@@ -30,3 +30,10 @@ t15,swc_top,5_1_grt,-2.30,-340.30,,42.6% of die over,not routed,,,top_route.rst,
 t16,swc_top,6_final,-0.59,-4.17,0.10,0 (over reserve only),0,280815,36.7,top_route.rst,rows trimmed along the slice edges; routed clean; setup from the flow's extraction at the slow corner
 t17,swc_top,6_final,-1.29,-24.97,-0.36,0 (over reserve only),0,281531,36.8,top_route.rst,t16 with timing repair on extracted parasitics; figures from the full sign-off run (setup func slow; hold at the AXI outputs at fast); flow extraction read 0.00 ns
 f4,flat,6_final,0.047,0.000,-0.087,,,,,project_checks.rst,make checks at commit 84ddf5c on the layouts of s7 and t17; flow SPEF; scan and both four-state runs pass; skew 0.351 ns clk and 0.073 ns ctl_clk; hold misses only from scan_in[9] in scan_shift (-0.024 slow and -0.087 fast)
+s7r,swc_slice,signoff,0.88,0.00,0.07,0,0,230797,53.9,top_closure.rst,s7 rebuilt from the committed files on a new machine; final DEF identical; SIGNOFF PASS with the same figures
+t18,swc_top,6_final,-0.61,,-0.36,,0,,,top_closure.rst,chains run out and back; scan_shift repaired as a second mode; sign-off slack and electrical: setup -0.61 bridge to register file; AXI output hold -0.36 fast; scan_in[8] and [9] lost their buffers; VSS 3.26%
+t19,swc_top,6_final,-0.69,-2.70,0.002,,0,,,top_closure.rst,scan buffers kept; AXI outputs ask 0.5 ns more hold; strip gates pulled in; data slews 0.6 ns; VSS stripe across the slice row's north edge; sign-off slack: setup -0.69 on the memory test compare path (flow +0.08); VSS 0.99% in the pin strip
+t20,swc_top,6_final,-0.035,-0.035,0.026,,,,,top_closure.rst,routed repair on the LEF's via and wire resistance; pin strip VSS stripe; sign-off slack: one endpoint -0.035 (flow +0.159); worst drop 0.46% (VDD)
+t21,swc_top,6_final,0.108,0.000,-0.002,,0,,,top_closure.rst,routed repair to 0.3 ns of setup; sign-off slack: setup met; hold -0.0016 at axi_wdata[11] (fast); electrical met; worst drop within the limit
+t21b,swc_top,5_1_grt,,,,23% of die over (up to 333% near 4867 446),not routed,,,top_closure.rst,t21 with a band of 12 rows (45.36 um) for the 52% utilization target; 691 nets to cross 452 tracks beside u_slice2 and u_hist2_1
+f5,flat,6_final,0.190,0.000,0.062,,,,,project_checks.rst,make checks on the layouts of s7 and t22; flow parasitics with the LEF's via resistance; scan shift and both four-state runs pass; skew 0.484 ns clk and 0.079 ns ctl_clk; flat timing met in every mode and corner

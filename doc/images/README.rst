@@ -1,4 +1,6 @@
 Pictures
 ========
 
-These pictures are generated files, drawn from each level's placed DEF by ``make image-slice`` and ``make image-top`` with ``flow/scripts/save_image.tcl``.
+These pictures are generated files. ``make image-slice`` and ``make image-top``
+draw them from each level's placed DEF, and ``make image-slice-routed`` and
+``make image-top-routed`` from the routed one, with ``flow/scripts/save_image.tcl``.
