@@ -1,8 +1,8 @@
 # Top setup repair at placement
 
 # Hold data slews to 0.6 ns and buffer the long wires again
-# Sign-off's slow corner reads wires with about 11% more resistance and capacitance than the flow's
-# extraction, which costs most where weak gates drive long band wires at slews of 1 ns and more.
+# Sign-off's slow corner takes the extracted capacitance 1.12 times, which costs most where weak
+# gates drive long band wires at slews of 1 ns and more.
 estimate_parasitics -placement
 set_max_transition 0.6 [current_design]
 repair_design

@@ -12,8 +12,8 @@ set_input_delay {*}$control -min -0.5 $axi_inputs
 set_output_delay {*}$control -min -0.5 $axi_outputs
 
 # Hold data slews to 0.6 ns
-# Sign-off's slow corner reads wires with about 11% more resistance and capacitance than the flow's
-# extraction, which costs most where weak gates drive long band wires at slews of 1 ns and more.
+# Sign-off's slow corner takes the extracted capacitance 1.12 times, which costs most where weak
+# gates drive long band wires at slews of 1 ns and more.
 set_max_transition 0.6 [current_design]
 
 # Time scan_shift as a second mode at both corners
