@@ -94,8 +94,8 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        ``tg_code`` budget, about 0.5 ns short at the slow corner.
      - One isolation register per slice at each group of clamps, on VDD, reset
        to clamp on and loaded one cycle ahead.
-     - Sign-off timing of the routed top (run t17): no ``tg_code`` path among
-       the misses in ``func`` or ``slices_off``; ``make check-isolation-x``.
+     - Sign-off timing of the routed top (run t22s): every ``tg_code`` path met
+       in ``func`` and ``slices_off``; ``make check-isolation-x``.
    * - DR8
      - medium
      - The cell limits were set at twice the estimates, so the size ceiling of
@@ -119,8 +119,9 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - No empty end columns or margins, logic in the histogram-row gaps, band
        sized from the 52% target, channels of 20 to 40 um.
      - The project's floorplan check: 49.8% with a band of 10 rows (run t6), but
-       global routing needed 20 rows and the routed top reads 36.8% (run t17).
-       Open, listed as ``top_utilization``.
+       global routing needed 20 rows and the routed top reads 39.8% (run t22);
+       a band of 12 rows failed global routing again (t21b). Open, listed as
+       ``top_utilization``.
    * - DR11
      - rejected
      - The clock reaches the code registers about 2 ns after the ``clk`` port
@@ -129,7 +130,7 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        the common insertion delay is not charged. The south registers are kept
        near the mean arrival.
      - Port-register skew in the sign-off clock check, passed on the routed
-       slice (s7s) and top (t17); the project's flat skew check.
+       slice (s7s) and top (t22s); the project's flat skew check.
    * - DR12
      - high
      - Power is lost while the slice BIST runs. The slice engine is held in reset

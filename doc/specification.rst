@@ -524,9 +524,10 @@ high. The end columns of 10.08 um hold no rows: they keep the side pins of
 size. Sized from the placed cell area, 10 rows gave the top's own area 49.8%,
 but global routing then overflowed along the band, which carries all the top's
 east-west wiring on Metal3 and Metal5 under the histogram SRAMs. Routing fitted
-only at 20 rows, where the own area reads 36.8% against the 52% target. That
-miss is open: the east-west wiring needs either fewer wires through the band or
-more routing resource above it, not more rows.
+only at 20 rows, where the own area reads 39.8% against the 52% target, and a
+band of 12 rows overflowed again by the slice row's north edge, where the slices'
+north pins and the east-west wiring meet. That miss is open: the band's wiring
+needs either fewer wires or more routing resource above it, not more rows.
 
 Power grid
 ~~~~~~~~~~

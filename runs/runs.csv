@@ -37,3 +37,5 @@ t20,swc_top,6_final,-0.035,-0.035,0.026,,,,,top_closure.rst,routed repair on the
 t21,swc_top,6_final,0.108,0.000,-0.002,,0,,,top_closure.rst,routed repair to 0.3 ns of setup; sign-off slack: setup met; hold -0.0016 at axi_wdata[11] (fast); electrical met; worst drop within the limit
 t21b,swc_top,5_1_grt,,,,23% of die over (up to 333% near 4867 446),not routed,,,top_closure.rst,t21 with a band of 12 rows (45.36 um) for the 52% utilization target; 691 nets to cross 452 tracks beside u_slice2 and u_hist2_1
 f5,flat,6_final,0.190,0.000,0.062,,,,,project_checks.rst,make checks on the layouts of s7 and t22; flow parasitics with the LEF's via resistance; scan shift and both four-state runs pass; skew 0.484 ns clk and 0.079 ns ctl_clk; flat timing met in every mode and corner
+t22,swc_top,6_final,0.269,0.000,0.100,,0,303952,39.8,top_closure.rst,AXI inputs ask 0.5 ns more hold; slice s7 again with views from the LEF's via resistance; figures from the routed repair's own extraction; rebuilt from a clean clone with the same DEF checksum
+t22s,swc_top,signoff,0.138,0.000,0.074,,8192 off-grid pins in the kit's SRAM inside the slices,303952,39.8,top_closure.rst,SIGNOFF FAIL on drc lvs levels and record; every other check passed (slack electrical ir clocks routing antenna gatesim mutants and the rest); the slice GDS copy had no passing run of its own and the run lacked --record

@@ -6,7 +6,7 @@ shift hold, three electrical items and the VSS drop. Runs t18 to t22 rebuilt the
 top from the committed files on a new machine and closed these one cause at a
 time. Each run was judged by the sign-off command's slack, electrical and IR
 checks alone (``signoff run --only slack,electrical,ir``, a few minutes), and the
-whole command ran on the last.
+whole command ran on the last (t22s).
 
 The slice was rebuilt first. Its final DEF came out byte for byte the same as
 run s7's, and its sign-off run gave SIGNOFF PASS with the same figures (setup
@@ -189,3 +189,29 @@ Sign-off checks by run
      - VSS 3.26%
      - VSS 0.99%
      - 0.46% (VDD)
+
+Sign-off run of t22
+-------------------
+
+The whole command ran on t22 (``runs/signoff_swc_top.txt`` keeps the report's
+lines). Every check of the layout and of timing passed: slack in every mode and
+corner (setup +0.138 ns, hold +0.074 ns), electrical, clocks, IR drop, routing,
+antennas, the grid, placement, gate-level simulation, equivalence, crossings,
+mutants and the rest. It failed on four items:
+
+- ``drc``: 8,192 (the report's cap) Metal1 pin shapes 1 nm off the 5 nm grid, all
+  inside the kit's window SRAM cells within the slices;
+- ``lvs`` and ``levels``: no passing run of the slice had judged this copy of its
+  GDS;
+- ``record``: the run was made without ``--record``.
+
+The first three have one cause. The slice's passing run s7r judged the GDS that
+``make final-slice`` had written in the morning; the same layout was copied again
+before t22, and the GDS merge writes the time into the file, so the copy is a
+new file to the command. Without a passing run on it, the top's DRC looks inside
+the slices, where the kit's SRAMs break the grid rule, while the slice's own run
+leaves the kit's SRAMs unchecked. The slice's run must therefore follow every
+``make final-slice``, as ``make signoff`` does.
+
+The top was rebuilt from a fresh clone of the repository (commit ``01d2fe0``):
+its final DEF matched t22's byte for byte, as the slice's matched s7's.
