@@ -124,14 +124,16 @@ foreach inst [$::scan_block getInsts] {
 # Order the core clock flops as two chains, the south half in chain 9 and the north half in chain 8
 # Each chain runs west along its lower half and back east along its upper half, so that it starts
 # and ends next to its ports on the east edge.
-proc scan_loop {flops} {
+proc scan_by_height {flops} {
   set by_height [lmap flop $flops {list [lindex [scan_location $flop] 1] $flop}]
-  set sorted [lmap entry [lsort -real -index 0 $by_height] {lindex $entry 1}]
+  lmap entry [lsort -real -index 0 $by_height] {lindex $entry 1}
+}
+proc scan_loop {flops} {
+  set sorted [scan_by_height $flops]
   set half [expr {[llength $sorted] / 2}]
   concat [scan_order [lrange $sorted 0 [expr {$half - 1}]] 1] [scan_order [lrange $sorted $half end] 0]
 }
-set by_height [lmap flop [dict get $flops_by_clock clk] {list [lindex [scan_location $flop] 1] $flop}]
-set core_sorted [lmap entry [lsort -real -index 0 $by_height] {lindex $entry 1}]
+set core_sorted [scan_by_height [dict get $flops_by_clock clk]]
 set half [expr {[llength $core_sorted] / 2}]
 set south [scan_loop [lrange $core_sorted 0 [expr {$half - 1}]]]
 set north [scan_loop [lrange $core_sorted $half end]]

@@ -25,8 +25,9 @@ foreach mpin [[[$slice getMaster] findMTerm VSS] getMPins] {
 # Put a VSS stripe across the slice row's north edge, over both the slices' pins and the band's straps
 # No top TopMetal1 may cross a slice, so without it the band reaches the slices' VSS pins, and the VSS
 # feed points above them, only through the channels. It reaches 1.9 um below the pin tops, room for
-# one via, and 12 um up. Stripe offsets give the stripes' centres. Every VSS stripe has that width, since VSS carries the current of both
-# domains, and stripes wider than 5 um keep 5 um from their neighbours.
+# one via, and 12 um up. Every VSS stripe has that width, since VSS carries the current of both
+# domains, and stripes wider than 5 um keep 5 um from their neighbours. Stripe offsets give the
+# stripes' centres.
 set vss_width 12.0
 set vss_bottom [expr {$pin_top - 1.9}]
 set vdd_centre [expr {$vss_bottom + $vss_width + 5.0 + 2.0}]
