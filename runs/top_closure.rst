@@ -217,10 +217,6 @@ The top was rebuilt from a fresh clone of the repository (commit ``01d2fe0``):
 its final DEF matched t22's byte for byte, as the slice's matched s7's.
 
 A second whole run on t22 (t22s2, with ``--record``) followed the slice's run
-s7r on the current slice GDS. Every check up to LVS passed, LVS with the slice
-taken as signed off this time, and of the DRC decks the front-end, back-end and
-well rules and four of the six parts of the extra rules wrote no marker; the
-off-grid markers of t22s were gone, since the slice's inside was no longer
-checked. The two remaining parts of the extra rules were still running after
-55 minutes when this record was written, so t22s2 has no verdict, and
-``runs/signoff.csv`` has no row of the top yet.
+s7r on the current slice GDS and gave SIGNOFF PASS: 30 checks passed, LVS and
+levels with the slice taken as signed off, and DRC wrote no marker in any deck
+(``runs/signoff_swc_top.txt``). Its figures are in ``runs/signoff.csv``.
