@@ -106,8 +106,11 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) 3_4_place_resized
 
 # Slice clock tree, routing, fill, final report and merged GDS
+# The merge stamps the time into the GDS, so its dates are fixed at once, and the same layout gives the
+# same bytes.
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_slice,$(SLICE_BUILD),$(SLICE_RESULTS)) finish
+	python3 scripts/gds_dates.py $(SLICE_RESULTS)/6_final.gds
 route-slice: $(SLICE_RESULTS)/6_final.odb
 
 # Copies of the routed slice for the sign-off command, which a later rebuild leaves alone
@@ -280,7 +283,7 @@ equiv-top: eqcheck-top
 # the slice and memory layouts. The slice's final views must stand in SLICE_VIEWS first, since the top's
 # floorplan, timing and abstract come from them.
 
-.PHONY: cts-top grt-top route-top finish-top scan-check-top clock-report-top taps-top image-top-routed
+.PHONY: cts-top grt-top route-top finish-top gds-top scan-check-top clock-report-top taps-top image-top-routed
 
 cts-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) cts
@@ -290,6 +293,12 @@ route-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) route
 finish-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) finish
+	python3 scripts/gds_dates.py $(TOP_RESULTS)/6_final.gds
+
+# Merge the top's GDS again from its routed database, no earlier stage rerun
+gds-top:
+	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) do-gds
+	python3 scripts/gds_dates.py $(TOP_RESULTS)/6_final.gds
 
 # Trace the top's scan chains on its latest database (TRACE_DB names another)
 TRACE_DB ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[3-6]_*.odb)))

@@ -22,16 +22,48 @@ $(CHECK_DIR)/netlist/swc_top.v: $(CHECK_TOP_ODB) tools/checks/write_netlist.tcl
 # Four-state netlist simulation of a bench: check name, bench module, folder, pass line, sources
 NETLIST_SIM := PDK_ROOT=$(PDK_ROOT) bash tools/checks/netlist_sim.sh
 
-# Parasitics of each level: extracted at the final stage, estimated from the placement before it
+# Parasitics of each level, one SPEF a corner
+# The final stage takes the sign-off command's own extraction from its runs of both levels, as written
+# for each corner, with the capacitance already scaled for that corner. A SPEF given by hand as
+# CHECK_TOP_SPEF or CHECK_SLICE_SPEF (the flow's 6_final.spef, say) serves both corners unscaled.
 ifeq ($(CHECK_STAGE),placed)
 CHECK_TOP_SPEF ?= $(CHECK_DIR)/spef/swc_top.spef
 CHECK_SLICE_SPEF ?= $(CHECK_DIR)/spef/swc_slice.spef
 CHECK_CLOCKS ?= ideal
 else
-CHECK_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
-CHECK_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
 CHECK_CLOCKS ?= propagated
 endif
+CHECK_SIGNOFF_TOP ?= $(SIGNOFF_OUT)/swc_top
+CHECK_SIGNOFF_SLICE ?= $(SIGNOFF_OUT)/swc_slice
+SIGNOFF_SLOW_CORNER := slow_1p08V_125C
+SIGNOFF_FAST_CORNER := fast_1p32V_m40C
+ifdef CHECK_TOP_SPEF
+CHECK_TOP_SPEF_SLOW ?= $(CHECK_TOP_SPEF)
+CHECK_TOP_SPEF_FAST ?= $(CHECK_TOP_SPEF)
+else
+CHECK_TOP_SPEF_SLOW ?= $(CHECK_SIGNOFF_TOP)/parasitics/$(SIGNOFF_SLOW_CORNER).spef
+CHECK_TOP_SPEF_FAST ?= $(CHECK_SIGNOFF_TOP)/parasitics/$(SIGNOFF_FAST_CORNER).spef
+endif
+ifdef CHECK_SLICE_SPEF
+CHECK_SLICE_SPEF_SLOW ?= $(CHECK_SLICE_SPEF)
+CHECK_SLICE_SPEF_FAST ?= $(CHECK_SLICE_SPEF)
+else
+CHECK_SLICE_SPEF_SLOW ?= $(CHECK_SIGNOFF_SLICE)/parasitics/$(SIGNOFF_SLOW_CORNER).spef
+CHECK_SLICE_SPEF_FAST ?= $(CHECK_SIGNOFF_SLICE)/parasitics/$(SIGNOFF_FAST_CORNER).spef
+endif
+CHECK_SPEF := $(CHECK_TOP_SPEF_SLOW) $(CHECK_TOP_SPEF_FAST) $(CHECK_SLICE_SPEF_SLOW) $(CHECK_SLICE_SPEF_FAST)
+
+# Stop on sign-off parasitics that are missing or older than the layout they must describe
+# Without this, a check could time a rebuilt layout on the parasitics of the one before it.
+$(CHECK_SIGNOFF_TOP)/parasitics/%.spef: $(CHECK_TOP_ODB)
+	@if [ -e $@ ]; then echo "checks: $@ is older than $<"; else echo "checks: no sign-off parasitics $@"; fi; \
+	echo "checks: run the top's sign-off first (make signoff, or signoff run signoff/swc_top.toml --out $(CHECK_SIGNOFF_TOP))"; \
+	exit 1
+$(CHECK_SIGNOFF_SLICE)/parasitics/%.spef: $(CHECK_SLICE_ODB)
+	@if [ -e $@ ]; then echo "checks: $@ is older than $<"; else echo "checks: no sign-off parasitics $@"; fi; \
+	echo "checks: run the slice's sign-off first (make signoff, or signoff run signoff/swc_slice.toml --out $(CHECK_SIGNOFF_SLICE))"; \
+	exit 1
+
 $(CHECK_DIR)/spef/swc_slice.spef: $(CHECK_SLICE_ODB) tools/checks/estimate_spef.tcl
 	mkdir -p $(@D)
 	CHECK_ODB=$< CHECK_SPEF=$@ PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
@@ -43,11 +75,12 @@ $(CHECK_DIR)/spef/swc_top.spef: $(CHECK_TOP_ODB) tools/checks/estimate_spef.tcl
 
 # Flat timing sessions of every mode and corner
 FLAT_TIMING := ROUTER=$(ROUTER) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
-	CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF) CHECK_CLOCKS=$(CHECK_CLOCKS) \
-	PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) bash tools/checks/flat_timing.sh
+	CHECK_TOP_SPEF_SLOW=$(CHECK_TOP_SPEF_SLOW) CHECK_TOP_SPEF_FAST=$(CHECK_TOP_SPEF_FAST) \
+	CHECK_SLICE_SPEF_SLOW=$(CHECK_SLICE_SPEF_SLOW) CHECK_SLICE_SPEF_FAST=$(CHECK_SLICE_SPEF_FAST) \
+	CHECK_CLOCKS=$(CHECK_CLOCKS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) bash tools/checks/flat_timing.sh
 
 # Clock skew session: func mode at the slow corner, log written to the file named last
 CLOCK_SKEW := CHECK_MODE=func CHECK_CORNER=slow CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_SLOW) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_SLOW) \
 	CHECK_CLOCKS=$(CHECK_CLOCKS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
 	$(ROUTER) -threads 4 -exit tools/checks/clock_skew.tcl

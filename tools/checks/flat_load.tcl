@@ -41,6 +41,7 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
   }
   read_spef -path $slice $::env(CHECK_SLICE_SPEF)
 }
+puts "FLAT_SPEF corner=$corner top=$::env(CHECK_TOP_SPEF) slice=$::env(CHECK_SLICE_SPEF)"
 
 # Constrain the mode; a routed design times with its clock trees
 # With the trees built, the port budgets count from the mean clock arrival at the registers of the
