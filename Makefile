@@ -105,6 +105,8 @@ signoff: final-slice finish-top
 #
 # Checks of the final netlists that the sign-off command does not make. CHECK_STAGE=placed runs them on the
 # placed netlists instead. A netlist can be given by hand with CHECK_TOP_NETLIST and CHECK_SLICE_NETLIST.
+# Timing and skew of the final netlists read the parasitics of the sign-off runs of both levels, so those
+# runs must come first (make signoff runs them in that order).
 
 CHECK_STAGE ?= final
 CHECK_DIR ?= build/checks/$(CHECK_STAGE)
@@ -136,16 +138,18 @@ check-isolation-x: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
 # Flat timing of the top with the four slices, every mode at the slow and the fast corner
 ifeq ($(CHECK_STAGE),placed)
 FLAT_PARASITICS := parasitics estimated from the placement, ideal clocks
+else ifneq ($(CHECK_TOP_SPEF)$(CHECK_SLICE_SPEF),)
+FLAT_PARASITICS := parasitics given by hand, one SPEF for both corners, propagated clocks
 else
-FLAT_PARASITICS := extracted parasitics, propagated clocks
+FLAT_PARASITICS := sign-off parasitics of each corner, propagated clocks
 endif
-check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
+check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_SPEF)
 	$(FLAT_TIMING) $(CHECK_DIR)/flat_timing
 	python3 -B scripts/timing_summary.py $(CHECK_DIR)/flat_timing --parasitics "$(FLAT_PARASITICS)"
 
 # Clock skew over the top's and the slices' registers together, at the slow corner, per clock
 SKEW_LIMIT_NS := 0.6
-check-skew: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_SLICE_SPEF)
+check-skew: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF_SLOW) $(CHECK_SLICE_SPEF_SLOW)
 	mkdir -p $(CHECK_DIR)/skew
 	$(CLOCK_SKEW) > $(CHECK_DIR)/skew/clock_skew.log 2>&1 || tail -5 $(CHECK_DIR)/skew/clock_skew.log
 	python3 -B scripts/skew_summary.py $(CHECK_DIR)/skew/clock_skew.log --limit $(SKEW_LIMIT_NS) --clocks "$(CHECK_CLOCKS) clocks"

@@ -40,3 +40,4 @@ f5,flat,6_final,0.190,0.000,0.062,,,,,project_checks.rst,make checks on the layo
 t22,swc_top,6_final,0.269,0.000,0.100,,0,303952,39.8,top_closure.rst,AXI inputs ask 0.5 ns more hold; slice s7 again with views from the LEF's via resistance; figures from the routed repair's own extraction; rebuilt from a clean clone with the same DEF checksum
 t22s,swc_top,signoff,0.138,0.000,0.074,,8192 off-grid pins in the kit's SRAM inside the slices,303952,39.8,top_closure.rst,SIGNOFF FAIL on drc lvs levels and record; every other check passed (slack electrical ir clocks routing antenna gatesim mutants and the rest); the slice GDS copy had no passing run of its own and the run lacked --record
 t22s2,swc_top,signoff,0.138,0.000,0.074,,0,303952,39.8,top_closure.rst,t22 again with --record after s7r on the current slice GDS; SIGNOFF PASS; figures written to runs/signoff.csv
+f6,flat,signoff parasitics,0.138,0.000,0.066,,,,,flat_timing_signoff.rst,flat timing of t22 and s7 on the sign-off runs' slow and fast SPEF (capacitance x1.12 and x0.88); every mode passes; skew 0.493 ns clk and 0.071 ns ctl_clk

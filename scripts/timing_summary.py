@@ -16,9 +16,10 @@ def main():
     parser.add_argument("--parasitics", required=True, help="where the parasitics come from, for the report")
     arguments = parser.parse_args()
 
-    # Read the result line of each session
+    # Read the parasitics and the result line of each session
     problems = []
     rows = []
+    parasitics = {}
     for mode in MODES:
         for corner in CORNERS:
             path = os.path.join(arguments.folder, f"{mode}_{corner}.log")
@@ -26,7 +27,18 @@ def main():
                 problems.append(f"{mode} {corner}: no session log")
                 continue
             with open(path) as handle:
-                lines = [line for line in handle if line.startswith("FLAT_TIMING ")]
+                log = handle.readlines()
+            spef_lines = [line for line in log if line.startswith("FLAT_SPEF ")]
+            if len(spef_lines) != 1:
+                problems.append(f"{mode} {corner}: {len(spef_lines)} parasitics lines in {path}")
+            else:
+                spef = dict(re.findall(r"(\w+)=(\S+)", spef_lines[0]))
+                files = (spef.get("top"), spef.get("slice"))
+                if spef.get("corner") != corner or None in files:
+                    problems.append(f"{mode} {corner}: parasitics line not understood: {spef_lines[0].strip()}")
+                elif parasitics.setdefault(corner, files) != files:
+                    problems.append(f"{mode} {corner}: other parasitics than the corner's other modes")
+            lines = [line for line in log if line.startswith("FLAT_TIMING ")]
             if len(lines) != 1:
                 problems.append(f"{mode} {corner}: {len(lines)} result lines in {path}")
                 continue
@@ -42,6 +54,9 @@ def main():
 
     # Print the table and judge the slack
     print(f"flat timing with {arguments.parasitics}")
+    for corner, (top_spef, slice_spef) in parasitics.items():
+        print(f"{corner} corner: top {top_spef}")
+        print(f"{corner} corner: slice {slice_spef}")
     print(f"{'mode':<12}{'corner':<8}{'setup WNS':>11}{'setup TNS':>11}{'hold WNS':>11}{'hold TNS':>11}")
     for mode, corner, row in rows:
         print(f"{mode:<12}{corner:<8}{row['setup_wns']:>11.3f}{row['setup_tns']:>11.3f}"
