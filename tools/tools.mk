@@ -324,13 +324,13 @@ image-top-routed: | $(SLICE_VIEWS)/swc_slice.lef
 # Hand-off
 #
 # The top's timing views at three corners and its abstract come from its routed database, one corner a
-# session, like the slice's. Its parasitics are the flow's own extraction of the routed top, which the
-# kit's rules give as one nominal set, so the hand-off has one SPEF.
+# session, like the slice's. The flow's own extraction of the routed top is kept beside them as one
+# nominal set, while the hand-off takes each corner's parasitics from the sign-off runs.
 
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_CORNERS := slow typ fast
-TOP_VIEW_FILES := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/swc_top_$(corner).lib) \
-	$(TOP_VIEWS)/swc_top.lef $(TOP_VIEWS)/swc_top.spef
+TOP_HANDOFF_VIEWS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/swc_top_$(corner).lib) $(TOP_VIEWS)/swc_top.lef
+TOP_VIEW_FILES := $(TOP_HANDOFF_VIEWS) $(TOP_VIEWS)/swc_top.spef
 
 .PHONY: views-top
 
