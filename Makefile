@@ -43,35 +43,80 @@ clean:
 
 # Hand-off
 #
-# handoff collects the views that chip integration takes into build/handoff, from the routed top. Each
-# input must be there: a missing one stops the target with its name and what makes it.
+# handoff collects the views that chip integration takes into build/handoff, from the routed levels and
+# their sign-off runs. Each input must be there: a missing one stops the target with its name and what
+# makes it. The checks of the written files all run, each logged in build/handoff_work, and the target
+# fails at the end if any of them failed, so the folder and its README show every result.
 
 HANDOFF_DIR := build/handoff
+HANDOFF_WORK := build/handoff_work
 HANDOFF_GDS := $(TOP_RESULTS)/6_final.gds
-HANDOFF_NETLIST := $(TOP_RESULTS)/6_final.v
+HANDOFF_DEF := $(TOP_RESULTS)/6_final.def
 HANDOFF_DB := $(TOP_RESULTS)/6_final.odb
 HANDOFF_SYNTH := $(TOP_BUILD)/synth/swc_top.v
+HANDOFF_SLICE_DEF := $(SLICE_RESULTS)/6_final.def
+HANDOFF_MODES := func slices_off scan_shift
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
+STA ?= sta
+HANDOFF_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_LIB=$(SLICE_VIEWS)/swc_slice_slow.lib \
+	SLICE_LEF=$(SLICE_VIEWS)/swc_slice.lef TOP_NETLIST=$(HANDOFF_DIR)/swc_top.v
 
-.PHONY: handoff clamp-list signoff
+# Run one check into its log and add its result to the list; the shell function is defined in each line
+HANDOFF_CHECK = check() { name=$$1; shift; \
+	if "$$@" > $(HANDOFF_WORK)/$$name.log 2>&1; then echo "PASS $$name" | tee -a $(HANDOFF_WORK)/checks.txt; \
+	else echo "FAIL $$name" | tee -a $(HANDOFF_WORK)/checks.txt; grep -E '^FAIL|rror' $(HANDOFF_WORK)/$$name.log | head -5; fi; }
+
+.PHONY: handoff clamp-list upf-read signoff
 
 # Write the clamp list again from the RTL, checked against the synthesized top
 clamp-list: $(HANDOFF_SYNTH)
 	tclsh scripts/clamp_list.tcl upf/clamp_list.csv $(HANDOFF_SYNTH)
 
+# Give each command of the power intent to OpenROAD's UPF reader alone, and list what it refuses
+upf-read: $(HANDOFF_DEF)
+	mkdir -p $(HANDOFF_WORK)
+	$(HANDOFF_ENV) UPF_FILE=upf/swc_top.upf TOP_DEF=$(HANDOFF_DEF) UPF_WORK=$(HANDOFF_WORK)/upf_read \
+		$(OPENROAD) -no_init -no_splash -exit scripts/upf_read.tcl > $(HANDOFF_WORK)/upf_read.log 2>&1; \
+		grep '^upf read' $(HANDOFF_WORK)/upf_read.log && grep -q 'commands refused$$' $(HANDOFF_WORK)/upf_read.log
+
 handoff:
 	@status=0; \
 	test -s $(HANDOFF_DB) || { echo "handoff: no routed top $(HANDOFF_DB) (make finish-top)"; status=1; }; \
 	test -s $(HANDOFF_GDS) || { echo "handoff: no merged GDS $(HANDOFF_GDS) (make finish-top)"; status=1; }; \
-	test -s $(HANDOFF_NETLIST) || { echo "handoff: no final netlist $(HANDOFF_NETLIST) (make finish-top)"; status=1; }; \
+	test -s $(HANDOFF_DEF) || { echo "handoff: no final DEF $(HANDOFF_DEF) (make finish-top)"; status=1; }; \
 	test -s $(HANDOFF_SYNTH) || { echo "handoff: no synthesized top $(HANDOFF_SYNTH) (make synth-top)"; status=1; }; \
+	test -s $(HANDOFF_SLICE_DEF) || { echo "handoff: no final slice DEF $(HANDOFF_SLICE_DEF) (make route-slice)"; status=1; }; \
+	for view in swc_slice_slow.lib swc_slice.lef; do \
+		test -s $(SLICE_VIEWS)/$$view || { echo "handoff: no slice view $(SLICE_VIEWS)/$$view (make views-slice)"; status=1; }; \
+	done; \
 	test -s constraints/swc_top.sdc || { echo "handoff: no constraints/swc_top.sdc"; status=1; }; \
 	test -s upf/swc_top.upf || { echo "handoff: no upf/swc_top.upf"; status=1; }; \
 	test -s upf/clamp_list.csv || { echo "handoff: no upf/clamp_list.csv (make clamp-list)"; status=1; }; \
+	for level in swc_slice swc_top; do \
+		for corner in $(HANDOFF_CORNERS); do \
+			spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef; \
+			test -s $$spef || { echo "handoff: no sign-off parasitics $$spef (make signoff)"; status=1; }; \
+		done; \
+		test -s $(HANDOFF_SIGNOFF)/$$level/report.json || \
+			{ echo "handoff: no sign-off report $(HANDOFF_SIGNOFF)/$$level/report.json (make signoff)"; status=1; }; \
+	done; \
+	exit $$status
+
+# The sign-off parasitics must be of the layouts handed off, so each run's DEF checksum is compared
+	@status=0; \
+	for pair in swc_slice:$(HANDOFF_SLICE_DEF):$(FLOW_BUILD)/swc_slice/final/swc_slice.def \
+			swc_top:$(HANDOFF_DEF):$(FLOW_BUILD)/swc_top/results/ihp-sg13g2/swc_top/base/6_final.def; do \
+		level=$${pair%%:*}; def=$$(echo $$pair | cut -d: -f2); key=$${pair##*:}; \
+		signed=$$(jq -r --arg key $$key '.inputs[$$key] // empty' $(HANDOFF_SIGNOFF)/$$level/report.json); \
+		test "$$signed" = "$$(sha256sum $$def | cut -d' ' -f1)" || \
+			{ echo "handoff: $(HANDOFF_SIGNOFF)/$$level was run on another layout than $$def (make signoff)"; status=1; }; \
+	done; \
 	exit $$status
 
 # Check that the committed clamp list still matches the RTL and the synthesized top
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	tclsh scripts/clamp_list.tcl $(HANDOFF_DIR)/clamp_list.csv $(HANDOFF_SYNTH)
 	@cmp -s $(HANDOFF_DIR)/clamp_list.csv upf/clamp_list.csv || { \
 		echo "handoff: upf/clamp_list.csv differs from the RTL's clamps (make clamp-list)"; exit 1; }
@@ -80,13 +125,57 @@ handoff:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-top
 	klayout -b -r scripts/check_gds_cells.py -rd gds=$(HANDOFF_GDS) -rd top=swc_top
 
-# Collect the views and list them with their checksums
+# Collect the views, parasitics and power intent
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/swc_top.gds
-	cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/swc_top.v
-	cp $(TOP_VIEW_FILES) $(HANDOFF_DIR)/
-	cp constraints/swc_top.sdc upf/swc_top.upf $(HANDOFF_DIR)/
+	cp $(TOP_HANDOFF_VIEWS) $(HANDOFF_DIR)/
+	for level in swc_slice swc_top; do \
+		for corner in $(HANDOFF_CORNERS); do \
+			cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF_DIR)/$${level}_$${corner%%:*}.spef; \
+		done; \
+	done
+	cp upf/swc_top.upf $(HANDOFF_DIR)/
+
+# Write each level's netlist from its final DEF, with the antenna diodes that the parasitics name
+	for pair in swc_slice:$(HANDOFF_SLICE_DEF) swc_top:$(HANDOFF_DEF); do \
+		level=$${pair%%:*}; \
+		$(HANDOFF_ENV) LEVEL=$$level LEVEL_DEF=$${pair#*:} LEVEL_NETLIST=$(HANDOFF_DIR)/$$level.v \
+		$(OPENROAD) -no_init -no_splash -exit scripts/write_handoff_netlist.tcl > $(HANDOFF_WORK)/netlist_$$level.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/netlist_$$level.log; exit 1; }; \
+		grep '^handoff netlist' $(HANDOFF_WORK)/netlist_$$level.log; \
+	done
+
+# Write one constraint file per mode from the project's, with the budgets resolved by the timer
+	for mode in $(HANDOFF_MODES); do \
+		$(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_DIR)/swc_top_$$mode.sdc \
+		HANDOFF_TIMER_SDC=$(HANDOFF_WORK)/timer_$$mode.sdc TOP_SPEF=$(HANDOFF_DIR)/swc_top_slow.spef \
+		$(STA) -no_init -no_splash -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$$mode.log 2>&1 || \
+		{ tail -20 $(HANDOFF_WORK)/sdc_$$mode.log; exit 1; }; \
+		grep '^handoff sdc: wrote' $(HANDOFF_WORK)/sdc_$$mode.log; \
+	done
+
+# Check each constraint file, parasitics file, the clamps and the power intent against the final netlists
+	@$(HANDOFF_CHECK); for mode in $(HANDOFF_MODES); do \
+		check sdc_$$mode env $(HANDOFF_ENV) HANDOFF_SDC=$(HANDOFF_DIR)/swc_top_$$mode.sdc \
+			HANDOFF_TIMER_SDC=$(HANDOFF_WORK)/timer_$$mode.sdc $(STA) -no_init -no_splash -exit scripts/check_handoff_sdc.tcl; \
+	done
+	@$(HANDOFF_CHECK); for level in swc_slice swc_top; do \
+		netlist=$(HANDOFF_DIR)/$$level.v; \
+		for corner in $(HANDOFF_CORNERS); do \
+			check spef_$${level}_$${corner%%:*} env $(HANDOFF_ENV) LEVEL=$$level LEVEL_NETLIST=$$netlist \
+				LEVEL_SPEF=$(HANDOFF_DIR)/$${level}_$${corner%%:*}.spef \
+				$(STA) -no_init -no_splash -exit scripts/check_handoff_spef.tcl; \
+		done; \
+	done
+	@$(HANDOFF_CHECK); check clamps_final env $(HANDOFF_ENV) CLAMP_LIST=$(HANDOFF_DIR)/clamp_list.csv \
+		CLAMP_FOUND=$(HANDOFF_DIR)/clamp_cells_final.csv $(STA) -no_init -no_splash -exit scripts/check_clamps.tcl
+	@$(HANDOFF_CHECK); check upf_names env $(HANDOFF_ENV) UPF_FILE=$(HANDOFF_DIR)/swc_top.upf TOP_DEF=$(HANDOFF_DEF) \
+		CLAMP_LIST=$(HANDOFF_DIR)/clamp_list.csv $(OPENROAD) -no_init -no_splash -exit scripts/check_upf.tcl
+
+# Describe the folder, list it with its checksums, and fail if a check did
+	python3 -B scripts/handoff_readme.py $(HANDOFF_DIR) $(HANDOFF_WORK)/checks.txt $(HANDOFF_SIGNOFF)
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
+	@! grep '^FAIL' $(HANDOFF_WORK)/checks.txt || { echo "handoff: a check failed, see $(HANDOFF_WORK)"; exit 1; }
 
 # Both levels rebuilt to GDS, then the sign-off of the slice, the top and the project's own checks
 # Every step runs, so one run shows all that fails, and the target fails if any step did. The slice
