@@ -1,15 +1,24 @@
-Strobe-window compare core: integration notes
-=============================================
+Strobe-window compare core: integration
+=======================================
 
-``swc_top`` is a hardened block for the pin ASIC's core. You place it with its
-south edge toward the timing generator and its north edge toward the pattern
-sequencer. The control port and resets enter on the west edge, and the power
-handshake and test ports on the east edge.
+``swc_top`` is a hardened block in IHP SG13G2 that compares the strobe samples of
+32 tester pins at 133 MHz. It contains four ``swc_slice`` blocks on the switched
+supply ``VDD_SW`` and, on the always-on supply ``VDD``, the AXI4-Lite control port,
+the power sequencer, the isolation clamps and eight histogram SRAMs. You place it
+with its south edge toward the timing generator and its north edge toward the
+pattern sequencer. The control port, ``ctl_clk`` and both resets enter on the west
+edge, ``clk`` at the centre of the south edge, and the power handshake and the
+test ports on the east edge.
 
-Supplies
---------
+The function is described in *Strobe-window compare core: specification* and
+every port and register in *Strobe-window compare core: interface*. This guide
+gives what you need to place, supply, time and test the block.
 
-The block has two supplies and a common ground.
+Outline and supplies
+--------------------
+
+The block has two supplies and a common ground. ``VDD_SW`` is switched on the
+tester card, not in the block, which contains no power switch.
 
 .. list-table::
    :header-rows: 1
@@ -17,113 +26,400 @@ The block has two supplies and a common ground.
    * - Supply
      - Power domain
      - Feeds
+     - TopMetal2 stripes (run t22)
+     - Power (run t22s2)
    * - ``VDD``
      - ``PD_TOP``, always on
-     - the top logic, histogram SRAMs, clamps and isolation registers
+     - top logic, histogram SRAMs, clamps and isolation registers
+     - 15 of 4 um
+     - 19.4 mW
    * - ``VDD_SW``
-     - ``PD_SLICE``, switched by the tester card
+     - ``PD_SLICE``, switched by the card
      - the four slices and their window SRAMs
+     - 10 of 4 um, over the slice row
+     - 29.9 mW
    * - ``VSS``
      - shared
-     -
+     - both domains
+     - 15 of 12 um
+     - 49.2 mW
 
-Each rail enters at five taps on TopMetal2, spread along the die at a tenth, three
-tenths, half, seven tenths and nine tenths of its width: ``VDD`` on a stripe in
-the north band, ``VDD_SW`` on a stripe over the middle of the slice row, and
-``VSS`` on the wide stripe along the slice row's north edge (``make taps-top``
-prints their positions from the routed layout). The card switches
-``VDD_SW`` on ``pwr_req`` and reports it on ``pwr_good``. ``pwr_good`` may change
-at any time, and the block synchronizes it. The card must keep ``VDD_SW`` up while
-``pwr_req`` is 1 and may drop it only after ``pwr_req`` falls. Isolation is always
-on before ``pwr_req`` falls and stays on until the slices have been reset after
-``pwr_good`` returns.
+The supply pins are horizontal TopMetal2 stripes across the whole width of the
+die, at a pitch of about 40 um. The abstract obstructs every layer from Metal1 to
+TopMetal2 over the whole die, so you cannot route across the block. The power
+figures are from the sign-off run at the slow corner with the bench workload's
+activity, and count each slice with the 7.464 mW of its own run.
+
+Each rail is fed at five taps on one of its stripes, at a tenth, three tenths,
+half, seven tenths and nine tenths of the die width. ``make taps-top`` reads them
+from the routed layout and prints them in the form that the sign-off
+configuration takes. The table holds the outline and the taps together, so that
+one edit updates both when the outline changes.
+
+.. list-table:: Outline and supply taps, run t22 (um, from the lower left corner)
+   :header-rows: 1
+
+   * - Item
+     - x
+     - y
+   * - Die
+     - 0 to 6,830.88
+     - 0 to 613.25
+   * - ``VDD`` taps, on the north band's stripe
+     - 683.09, 2,049.26, 3,415.44, 4,781.62, 6,147.79
+     - 410.44
+   * - ``VDD_SW`` taps, on the stripe nearest the middle of the slice row
+     - 683.09, 2,049.26, 3,415.44, 4,781.62, 6,147.79
+     - 222.92
+   * - ``VSS`` taps, on the stripe along the slice row's north edge
+     - 683.09, 2,049.26, 3,415.44, 4,781.62, 6,147.79
+     - 397.44
+
+The block's static IR drop was computed with ideal supplies at these taps. It
+came to 0.49% on ``VDD``, 0.27% on ``VSS`` and 0.16% on ``VDD_SW`` (run t22)
+against the 0.8% that the block may take, so any drop in your grid up to these
+points comes on top of it.
 
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 133 MHz and ``ctl_clk`` at half that rate, divided from the same
-source, so that every rising edge of ``ctl_clk`` lies within 0.25 ns of a rising
-edge of ``clk`` at the block's pins. Hold ``rst_n`` low for at least four ``clk``
-cycles and ``ctl_rst_n`` for four ``ctl_clk`` cycles, with the clocks running.
-Either reset may be applied alone, and the specification (section Resets) gives
-what each one does.
+Drive ``clk`` at 133 MHz (7.5 ns) and ``ctl_clk`` at half that rate, divided from
+the same source, so that every rising edge of ``ctl_clk`` lies within 0.25 ns of a
+rising edge of ``clk`` at the block's pins. Hold ``rst_n`` low for at least four
+``clk`` cycles and ``ctl_rst_n`` for four ``ctl_clk`` cycles, with the clocks
+running. Both resets assert asynchronously and are released through two-stage
+synchronizers. Either can be applied alone.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Isolation engages at once. The slices are held in reset and their clocks
+       stop, and ``pwr_req`` drops at a later clock edge, after isolation. The
+       power state is OFF, ownership is FREE and every core register takes its
+       reset value. Vectors are dropped. Histogram words keep their contents,
+       except the word of a vector in flight, which can miss its last update.
+       The control side completes a transfer it has already accepted with
+       SLVERR and then holds its ready signals low until the core is out of
+       reset.
+   * - ``ctl_rst_n``
+     - The transfer in flight on the control port is abandoned with no
+       response, and the ready signals stay low during the reset. The core's
+       registers are kept. A write whose request had reached the core takes
+       effect, and one that had not is dropped.
+   * - Slice reset
+     - Driven by the power sequencer, or by ``rst_n`` when ``test_mode`` is 1.
+       The loop, drift and slice registers take their reset values. The window
+       memories are not cleared, but their contents are lost whenever
+       ``VDD_SW`` is off.
+
+The AXI ready signals stay low during either reset and for two cycles after its
+release.
+
+Switching the slices
+--------------------
+
+The card switches ``VDD_SW`` on ``pwr_req`` and reports the rail on
+``pwr_good``. ``pwr_good`` may change at any time, because the block passes it
+through a two-stage synchronizer. You must keep ``VDD_SW`` up while ``pwr_req``
+is 1, and may drop it only after ``pwr_req`` falls. Isolation is on before
+``pwr_req`` falls and stays on until the slices have been reset after
+``pwr_good`` returns.
+
+Software starts each sequence by writing ``POWER.ON``, which is accepted only
+when the ownership state is FREE and the power state (``STATUS.PWR``) is OFF or
+ON. It then polls ``STATUS.PWR`` until the state is ON or OFF.
+
+.. list-table:: Power-on sequence, from OFF
+   :header-rows: 1
+
+   * - Step
+     - The block
+     - The card
+   * - 1
+     - waits for synchronized ``pwr_good`` = 0, so that a stale ``pwr_good``
+       from an earlier cycle is never trusted
+     - lowers ``pwr_good`` if it is still high
+   * - 2
+     - sets ``pwr_req`` = 1
+     - switches ``VDD_SW`` on
+   * - 3
+     - waits for synchronized ``pwr_good`` = 1 in 16 consecutive cycles, and
+       starts the count again after a shorter pulse
+     - raises ``pwr_good`` once the rail is good, and holds it
+   * - 4
+     - turns the slice clocks on
+     -
+   * - 5
+     - holds the slice resets for 16 more cycles and releases them
+     -
+   * - 6
+     - turns isolation off one cycle later, and the state is ON
+     -
+
+.. list-table:: Power-off sequence, from ON
+   :header-rows: 1
+
+   * - Step
+     - The block
+     - The card
+   * - 1
+     - turns isolation on
+     -
+   * - 2
+     - asserts the slice resets, one cycle later
+     -
+   * - 3
+     - stops the slice clocks, one cycle later
+     -
+   * - 4
+     - sets ``pwr_req`` = 0, one cycle later
+     - may switch ``VDD_SW`` off, and lowers ``pwr_good``
+   * - 5
+     - waits for synchronized ``pwr_good`` = 0, and the state is OFF
+     -
+
+Each wait has a time-out of ``PWR_TIMEOUT`` ``clk`` cycles, counted from the edge
+at which the wait began. The reset value is 0x1000 (4,096 cycles, 30.72 us). The
+wait for good samples includes the card's own delay, the two synchronizer cycles
+and the 16 counted cycles, so set ``PWR_TIMEOUT`` well above their sum. A
+time-out sets ``ERROR.UP_TIMEOUT`` or ``ERROR.DOWN_TIMEOUT``, leaves isolation
+on, drops ``pwr_req`` and ends in OFF.
+
+If synchronized ``pwr_good`` falls while the state is ON, or during the power-on
+sequence after its 16 good samples, isolation turns on at the next edge and
+``CTRL.RUN`` is cleared at that edge. The slice reset, the clock stop and
+``pwr_req`` = 0 follow one edge apart, as when powering off, and ``STATUS.PWR``
+reads DOWN until the state reaches OFF. ``ERROR.PWR_LOST`` is set, the vectors in
+flight are dropped and ``POWER.ON`` is cleared. Note that isolation engages about
+three ``clk`` cycles after ``pwr_good`` falls at the pin (two synchronizer
+stages and the isolation register), and that the slices' outputs reach the top
+unclamped until then. Software powers the slices on again and reloads their
+window sets and registers before the next run.
 
 Port timing
 -----------
 
-Budgets outside the block count from the mean clock arrival at the block's
-registers, so the block's own clock insertion delay is not charged to you. The
-minimum delay outside is 0 ns on every port.
+The constraints time three modes. ``func`` is normal operation. ``slices_off`` is
+the same with every slice output clamp held by case analysis, so that no path
+leaves a slice. ``scan_shift`` runs both clocks at 40 ns (25 MHz) with
+``test_mode`` and ``scan_en`` at 1 and both resets held released.
 
-.. list-table::
+Budgets count from the mean clock arrival at the block's registers, so the
+block's clock insertion delay is not charged to you. The table gives the maximum
+delay outside the block. The minimum is 0 ns on every timed port.
+
+.. list-table:: Delay outside the block (ns)
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Delay outside the block
-   * - ``tg_sample`` in, ``tg_code`` out
+     - ``func`` and ``slices_off``
+     - ``scan_shift``
+   * - ``tg_sample`` in
      - ``clk``
-     - 4.9 ns each
+     - 4.9
+     - 4.9
+   * - ``tg_code`` out
+     - ``clk``
+     - 4.9
+     - 4.9
    * - ``ps_valid``, ``ps_set``, ``ps_expect``, ``ps_mask`` in
      - ``clk``
-     - 3.4 ns
+     - 3.4
+     - 3.4
    * - ``ps_fail`` out
      - ``clk``
-     - 3.0 ns
-   * - ``axi_*``
+     - 3.0
+     - 3.0
+   * - ``axi_*`` in and out
      - ``ctl_clk``
-     - 7.5 ns each way
+     - 7.5
+     - 7.5
+   * - ``pwr_req`` out
+     - ``clk``
+     - 3.0
+     - held at 1
+   * - ``scan_in[9:0]``
+     - ``clk``
+     - held at 0
+     - 10.0
+   * - ``scan_in[10]``
+     - ``ctl_clk``
+     - held at 0
+     - 10.0
+   * - ``scan_out[9:0]``
+     - ``clk``
+     - 3.0
+     - 10.0
+   * - ``scan_out[10]``
+     - ``ctl_clk``
+     - 3.0
+     - 10.0
 
-Inputs are assumed to be driven by ``sg13g2_buf_4`` and outputs to drive 10 fF.
+``pwr_good``, ``rst_n`` and ``ctl_rst_n`` have no budget. Each is bounded inside
+the block from its pin to its synchronizer (7.5 ns for ``pwr_good`` and
+``rst_n``, 15 ns for ``ctl_rst_n``) and has no hold check. ``test_mode`` and
+``scan_en`` are static, at 0 outside scan shift.
 
-Software sequence
------------------
+Every mode takes a setup uncertainty of 0.225 ns, a hold uncertainty of 0.05 ns,
+derates of 0.95 and 1.05 on cell and net delays, and a source latency of
+-0.25 to +0.25 ns on ``ctl_clk`` for its phase offset. Inputs are assumed to be
+driven by ``sg13g2_buf_4``, ``clk`` and ``ctl_clk`` by ``sg13g2_buf_8``, and
+every output to drive 10 fF. The Liberty views are written without the driving
+cells, so you time the real drivers of your netlist against them.
 
-A typical test program runs as follows.
-
-1. Release the resets. The block starts with the slices off, ownership FREE and
-   ``STATUS.PWR`` = OFF.
-2. Write ``POWER.ON`` = 1 and wait for ``STATUS.PWR`` = ON. On a time-out the
-   state returns to OFF and ``ERROR.UP_TIMEOUT`` is set.
-3. Optionally run memory BIST with ``BIST_CTRL`` and wait for
-   ``BIST_STATUS.DONE``. BIST leaves every memory word at 0.
-4. Write the window sets of each slice and the loop registers (``LOOP_GAIN``,
-   ``CODE_BASE``, ``LOOP_CTRL.TRACK``). These are lost whenever the slices are
-   switched off.
-5. Clear the histograms if needed, then write ``CTRL.RUN`` = 1 and start the
-   pattern sequencer.
-6. At the end of the pattern, write ``CTRL.RUN`` = 0 and wait for
-   ``STATUS.OWN`` = FREE before reading the histograms, codes and drift.
-7. To shed heat between programs, write ``POWER.ON`` = 0. The histograms keep their
-   contents while the slices are off.
-
-If ``ERROR.PWR_LOST`` is set, the rail fell while the slices were on. The vectors
-in flight were dropped and RUN was cleared. Power the slices on again and reload
-their window sets before the next run.
-
-Test
+Scan
 ----
 
-Scan has 11 chains: chains ``2s`` and ``2s+1`` run through slice ``s``, chains 8
-and 9 through the top's ``clk`` registers and chain 10 through its ``ctl_clk``
-registers. Hold ``test_mode`` at 1 during scan. The block then keeps isolation off,
-``pwr_req`` at 1 and the slice resets on ``rst_n``, so scan needs ``VDD_SW`` on.
-Shift at 25 MHz with ``scan_en`` = 1.
+Scan is full, in 11 chains that each stay on one clock and one supply. Every
+chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``, and all 22 pins lie
+on the east edge. Run f5 traced every chain through the routed netlists and
+shifted a pattern through all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ``i``, from ``scan_in[i]`` to ``scan_out[i]``
+     - Clock
+     - Flops (run f5)
+     - Route
+   * - ``2s`` (0, 2, 4, 6)
+     - ``clk``, gated for slice ``s``
+     - 850
+     - enters and leaves slice ``s`` on its west edge and runs through its
+       west half, then passes the slice's scan clamp
+   * - ``2s+1`` (1, 3, 5, 7)
+     - ``clk``, gated for slice ``s``
+     - 851
+     - the same on the slice's east edge and east half
+   * - 8
+     - ``clk``
+     - 1,093
+     - the northern half of the top's ``clk`` flops
+   * - 9
+     - ``clk``
+     - 1,093
+     - the southern half of the top's ``clk`` flops
+   * - 10
+     - ``ctl_clk``
+     - 154
+     - the top's ``ctl_clk`` flops
+
+Shift with a period of 40 ns (25 MHz) on both clocks, ``test_mode`` = 1,
+``scan_en`` = 1 and both resets held at 1. With ``test_mode`` at 1 the block
+opens every clock gate, bypasses the reset synchronizers, keeps isolation off,
+drives the slice resets from ``rst_n`` and holds ``pwr_req`` at 1. Shifting
+through the sequencer's registers therefore never clamps a slice chain, resets
+a slice or switches the rail. The card must keep ``VDD_SW`` on, as it does
+whenever ``pwr_req`` is 1. No chain ends on the first stage of a synchronizer.
+
+The top's three chains are stitched in the layout, so they exist only in the
+netlist. In the RTL ``scan_out[10:8]`` are tied to 0. The layout orders flops by
+place, so the first and last flop of each chain can change with every layout.
+``make check-scan`` writes each chain's length and its first and last flop from
+the final netlists.
+
+Memory test
+-----------
+
+Each slice has a March C- engine for its two window memories, and the top has one
+for its eight histogram memories, which it tests side by side. The engines work
+through the memories' own test ports and leave every word they tested at 0, so
+histograms read 0 and every window is empty afterwards. You start and read them
+from the control port with the registers below, which are described in full in
+the interface description (section Top registers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Use
+   * - ``BIST_CTRL`` (0x018)
+     - 3:0 ``SLICES``, 4 ``HIST``, 8 ``START``
+     - selects the slice engines and the histogram engine, and starts them when
+       ``START`` is 1
+   * - ``BIST_STATUS`` (0x01C)
+     - 0 ``BUSY``, 1 ``DONE``, 5:2 ``SLICE_FAIL``, 6 ``HIST_FAIL``
+     - progress and one fail bit per engine
+   * - ``ERROR`` (0x010)
+     - 3 ``BIST_ABORT``
+     - a slice lost power during its test
+   * - ``STATUS`` (0x008)
+     - 1:0 ``OWN``
+     - 3 (BIST) while the engines run
+
+A test runs as follows.
+
+1. Wait until ``STATUS.OWN`` is FREE (0). For a slice engine the slices must be
+   ON (``STATUS.PWR`` = 2). The histogram engine runs with the slices on or off.
+2. Write ``BIST_CTRL`` with ``START`` = 1 and the engines you want, for example
+   0x11F for all five. The write answers SLVERR and starts nothing outside FREE,
+   with no engine selected, or with a slice selected while the slices are not
+   ON.
+3. Poll ``BIST_STATUS`` until ``DONE`` is 1. ``BUSY`` is 1 until every started
+   engine has ended.
+4. Read the fail bits. ``SLICE_FAIL[s]`` set means a fault in either window
+   memory of slice ``s``, or, with ``ERROR.BIST_ABORT`` set, that the slice lost
+   power during the test. ``HIST_FAIL`` set means a fault in one or more of the
+   eight histogram memories. A fail bit does not tell which memory or word
+   failed.
+5. Reload the window sets before the next run.
+
+A new start clears ``DONE`` and the fail bits. A write with ``START`` = 0 only
+stores the selection.
+
+Isolation clamps
+----------------
+
+Every slice output passes a clamp in the top on ``VDD``. The clamps are ordinary
+``sg13g2_and2_1`` cells (clamp to 0) and ``sg13g2_or2_1`` cells (clamp to 1, for
+``bist_fail`` only) behind ``swc_clamp``, not isolation cells from a library. Each
+slice has one isolation register for its 64 code clamps in the south pin strip
+and one for its other clamps in the north band. A register at 1 clamps.
+
+The clamp list names every one of the 372 slice output bits with its clamp. It
+is in the hand-off as ``clamp_list.csv``, with these columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``slice_pin``
+     - the slice output bit, such as ``u_slice0/tg_code[0]``
+   * - ``clamp_instance``, ``clamp_bit``
+     - the ``swc_clamp`` instance and its bit
+   * - ``clamp_cell``, ``cell_type``
+     - the clamp cell as named in the synthesized netlist, and its type
+   * - ``clamp_value``
+     - 0 or 1
+   * - ``isolation_register``
+     - ``isolate_south[s]`` or ``isolate_north[s]``
+   * - ``group``
+     - south strip (256 code bits) or north band (116 bits)
+   * - ``top_net``
+     - the top net that the clamp drives
+
+The list is generated, so you never edit it. ``make clamp-list`` writes it again
+from the RTL and checks every listed cell against the synthesized top. It fails
+when a slice output bit has no clamp or two, or when a cell is missing, of the
+wrong type or not on its slice pin. Note that synthesis keeps each isolation
+register as a flip-flop that holds the complement, so in the netlist the
+isolation signal is the inverted output of ``isolate_south[s]$_DFF_PP1_`` or
+``isolate_north[s]$_DFF_PP1_``.
 
 Power intent
 ------------
 
-``upf/swc_top.upf`` describes the two domains in IEEE 1801 (UPF 2.1). It declares
-the supply ports ``VDD``, ``VDD_SW`` and ``VSS``, the domains ``PD_TOP`` (the top
-scope, primary supply on ``VDD``) and ``PD_SLICE`` (``u_slice0`` to
-``u_slice3``, primary supply on ``VDD_SW``), and a power state table with the
-states ``SLICES_ON`` and ``SLICES_OFF``. The block contains no power switch.
-``VDD_SW`` is a supply port whose state the tester card sets, so you switch it
-outside the block on ``pwr_req`` as described under Supplies.
-
-The isolation strategies describe clamps that already exist in the RTL. They are
-ordinary ``sg13g2_and2_1`` (clamp to 0) and ``sg13g2_or2_1`` (clamp to 1) cells
-on ``VDD`` behind ``swc_clamp``, so no isolation cell may be inserted for them.
+The UPF file (IEEE 1801, UPF 2.1) declares the supply ports ``VDD``, ``VDD_SW``
+and ``VSS``, the domains ``PD_TOP`` (the top scope, on ``VDD``) and ``PD_SLICE``
+(``u_slice0`` to ``u_slice3``, on ``VDD_SW``), and a power state table with the
+states ``SLICES_ON`` and ``SLICES_OFF``. Its isolation strategies describe the
+clamps above, so no tool may insert isolation cells for them.
 
 .. list-table::
    :header-rows: 1
@@ -145,83 +441,70 @@ on ``VDD`` behind ``swc_clamp``, so no isolation cell may be inserted for them.
      - 1
      - ``isolate_north[s]``
 
-Every strategy has location parent, isolation supply ``VDD`` and sense high (a
-register at 1 clamps). The isolation registers reset to 1 and are gated off by
-``test_mode`` before they reach the clamps. Note that synthesis keeps each of
-them as a reset flip-flop that holds the complement, so in the netlist the
-isolation signal is the inverted output of ``isolate_south[s]$_DFF_PP1_`` or
-``isolate_north[s]$_DFF_PP1_``. Slice inputs are driven from ``VDD`` and are not
-isolated. Both rails run at the same voltage, so the file declares no level
-shifters.
+Every strategy has location parent, isolation supply ``VDD`` and sense high.
+Slice inputs are driven from ``VDD`` and are not isolated. Both rails run at the
+same voltage, so the file declares no level shifters. No tool here reads the
+file in full (see Open items), so read it with your own low-power checker before
+you rely on it.
 
-The only UPF reader installed is OpenROAD's ``read_upf``, and it reads a subset.
-Read after the synthesized top, it refused ``upf_version``, every supply and
-power state command, the ``-include_scope`` and ``-supply`` options of
-``create_power_domain``, and the ``-elements`` and ``-no_isolation`` options of
-``set_isolation``. It accepted ``set_level_shifter``, and the domain and
-isolation commands once those options were left out, but it checked none of
-the names. The file has therefore not been read in full by any tool, and you
-should read it with your own low-power checker before you rely on it.
+Hand-off
+--------
 
-Clamp list
-----------
-
-``upf/clamp_list.csv`` lists every slice output bit (372 in all) with its
-clamp: the ``swc_clamp`` instance and bit, the cell as named in the synthesized
-netlist, the clamp value, the isolation register, the group (south strip or
-north band) and the top net that the clamp drives. It is generated, so you never
-edit it. ``make clamp-list`` writes it again from ``rtl/swc_top.v``,
-``rtl/swc_slice.v`` and ``rtl/swc_clamp.v`` with ``scripts/clamp_list.tcl``. The
-script fails when a slice output bit has no clamp or two, and, given the
-synthesized top, when a listed cell is missing, is of the wrong type or does not
-read its slice pin.
-
-Hand-off views
---------------
-
-``make handoff`` collects the views of ``swc_top`` into ``build/handoff``. It
-stops with a message for each input that is missing, and it writes
-``SHA256SUMS`` beside the files.
+``make handoff`` collects the views of ``swc_top`` into ``build/handoff`` and
+writes ``SHA256SUMS`` beside them. Check the copy you receive with
+``sha256sum -c SHA256SUMS`` in that folder.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-     - Source
    * - ``swc_top.gds``
-     - merged layout with the slices and memories
-     - the top's routed flow
+     - layout, with the slices and memories merged in
    * - ``swc_top.lef``
      - abstract
-     - ``make views-top``
    * - ``swc_top_slow.lib``, ``swc_top_typ.lib``, ``swc_top_fast.lib``
-     - timing views
-     - ``make views-top``
-   * - ``swc_top_slow.spef``, ``swc_top_typ.spef``, ``swc_top_fast.spef``
-     - parasitics per corner
-     - ``make views-top``
-   * - ``swc_top.v``
-     - final netlist, physical cells left out
-     - the top's routed flow
-   * - ``swc_top.sdc``
-     - constraints, the mode (``func``, ``slices_off`` or ``scan_shift``) chosen
-       by the Tcl or environment variable ``SIGNOFF_MODE``
-     - ``constraints/swc_top.sdc``
+     - timing views at the slow, typical and fast corners
+   * - ``swc_top.v``, ``swc_slice.v``
+     - final netlists of the top and the slice, without physical cells
+   * - ``swc_top_slow.spef``, ``swc_top_typ.spef``, ``swc_top_fast.spef``,
+       ``swc_slice_slow.spef``, ``swc_slice_typ.spef``, ``swc_slice_fast.spef``
+     - parasitics of each level at the slow, typical and fast corners, as the
+       sign-off runs extracted them, for flat timing over both levels
+   * - ``swc_top_func.sdc``, ``swc_top_slices_off.sdc``,
+       ``swc_top_scan_shift.sdc``
+     - constraints, one file for each mode
    * - ``swc_top.upf``
      - power intent
-     - ``upf/swc_top.upf``
    * - ``clamp_list.csv``
      - clamp list
-     - ``upf/clamp_list.csv``
+   * - ``clamp_cells_final.csv``
+     - the clamp cell found on each slice output in the final netlist
+   * - ``README.rst``
+     - the files, the checks made on them and their results
+   * - ``SHA256SUMS``
+     - checksums of the files above
 
-Before it copies anything, the target checks that the committed clamp list
-matches the RTL and the synthesized top, and that no cell placed in the top of
-the GDS is empty (``scripts/check_gds_cells.py``), which catches a slice or
-memory whose layout was not merged in. The view script writes only the slice's
-views so far, so ``make views-top``, and with it ``make handoff``, stops with a
-message that says what the script is missing.
+To rebuild the views, build both levels to GDS (``make final-slice finish-top``)
+and run ``make handoff``. The target stops with a message for each input that is
+missing and names the target that makes it. Before it copies anything it writes
+the clamp list again and stops if it differs from the committed one, writes the
+top's views, and checks that no cell placed in the top of the GDS is empty, which
+catches a slice or memory whose layout was not merged in.
 
-``make signoff`` runs the sign-off command on the slice and then on the top,
-followed by the project's own checks (``make checks``). Every step runs, and the
-target fails if any of them failed.
+Open items
+----------
+
+- Utilization of the top's own area is 39.8% against the specification's 52%
+  (run t22). The north band holds 20 rows, because bands of 10, 12, 16 and
+  18 rows overflowed in global routing.
+- The outline is 6,830.88 by 613.25 um (4,189,037 um2, run t22) against a goal
+  of at most 4,010,000 um2. A lower band changes the die height and the tap
+  positions under Outline and supplies.
+- No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)
+  refuses ``upf_version``, every supply and power state command, the
+  ``-include_scope`` and ``-supply`` options of ``create_power_domain``, and the
+  ``-elements``, ``-isolation_supply`` and ``-no_isolation`` options of
+  ``set_isolation``. It accepts ``set_level_shifter`` and the rest of the domain
+  and isolation commands, but checks none of the names. The sign-off command
+  does not read UPF.
