@@ -348,3 +348,21 @@ $(TOP_VIEWS)/swc_top_slow.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/write_vie
 		test -s $$view || { echo "views-top: $$view was not written"; rm -f $@; exit 1; }; \
 	done
 views-top: $(TOP_VIEWS)/swc_top_slow.lib
+
+# East-west traffic and congestion of the top's global route
+# The nets that cross vertical lines every 50 um, and those that leave an area such as the band under
+# one memory (CUT_AREA, in um), each named by the registers nearest its ends; then a picture of the
+# router's overflow over the macros. A failed global route leaves its database as 5_1_grt-failed.odb.
+CUT_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/5_1_grt-failed.odb) $(TOP_RESULTS)/5_1_grt.odb)
+CUT_AREA ?=
+CUT_LINES ?=
+.PHONY: congestion-top
+congestion-top:
+	mkdir -p $(TOP_BUILD)/congestion
+	CUT_DB=$(CUT_DB) CUT_STEP=50 CUT_REPORT=$(TOP_BUILD)/congestion/cut_crossings.csv CUT_AREA="$(CUT_AREA)" \
+		CUT_LINES="$(CUT_LINES)" $(ROUTER) -exit scripts/cut_crossings.tcl > $(TOP_BUILD)/congestion/cut_crossings.txt
+	IN_DB=$(CUT_DB) OUT_DEF=$(TOP_BUILD)/congestion/grt.def $(ROUTER) -exit scripts/write_def.tcl > /dev/null
+	python3 scripts/congestion_map.py --report $(TOP_BUILD)/reports/ihp-sg13g2/swc_top/base/congestion.rpt \
+		--def $(TOP_BUILD)/congestion/grt.def --lef $(SLICE_VIEWS)/swc_slice.lef \
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --output $(TOP_BUILD)/congestion/congestion.png
+	grep -E '^cut_crossings' $(TOP_BUILD)/congestion/cut_crossings.txt
