@@ -15,7 +15,12 @@ proc place_diode {block master net x y} {
   incr ::diode_index
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+
+  # Lift a clamp input net's protection from repair for the diode alone
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 set ::diode_index 0
 
