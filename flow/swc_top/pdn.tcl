@@ -69,8 +69,10 @@ add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
 
 # Cross the histogram memories' Metal4 supply pins with Metal5 stripes
 # The lower part of each memory carries VDD! and the upper part VDDARRAY!, so the pitch puts
-# stripes over both parts.
+# stripes over both parts. Metal5 over the memories also carries the band's east-west wiring: at a
+# pitch of 12 um the stripes took a fifth of its tracks there, and global routing of a lower band
+# overflowed a fifth less at 24 um (runs t23 and t25).
 define_pdn_grid -macro -name histogram_memory -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE -halo {4 4}
-add_pdn_stripe -grid histogram_memory -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
+add_pdn_stripe -grid histogram_memory -layer Metal5 -width 2.0 -pitch 24.0 -offset 4.0
 add_pdn_connect -grid histogram_memory -layers {Metal4 Metal5}
 add_pdn_connect -grid histogram_memory -layers {Metal5 TopMetal1}
