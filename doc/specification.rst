@@ -368,8 +368,9 @@ The power-on sequence, from OFF:
 6. isolation off one cycle later, then ON.
 
 Each wait has a time-out of ``PWR_TIMEOUT`` cycles, counted from the edge at
-which the wait began, so the wait for 16 good samples needs a value of at least
-17. A time-out sets
+which the wait began. The wait for 16 good samples begins at the edge that raises
+``pwr_req``, so its time-out must cover the card's delay to ``pwr_good``, the two
+synchronizer cycles and the 16 samples. A time-out sets
 ``ERROR.UP_TIMEOUT`` or ``ERROR.DOWN_TIMEOUT``, leaves isolation on, drops
 ``pwr_req`` and ends in OFF. A shorter glitch on ``pwr_good`` during step 3
 restarts the count of 16.
