@@ -459,7 +459,12 @@ Floorplan
 ---------
 
 The die is a rectangle in which data flows from north to south in four columns,
-one for each slice. Utilization is the standard-cell area (logic, buffers, clock
+one for each slice. The planned size is about 12,400 cells for a slice and 7,100
+for the top's own logic, counted flat at synthesis without buffers and ties. The
+estimates made before the RTL (17,000 and 12,500) counted about 1,800 cells for
+each pin channel, which its arithmetic does not need, and 6,000 for the
+histogram update, which took about 3,700, so the outlines below rest on the
+synthesized and placed areas instead. Utilization is the standard-cell area (logic, buffers, clock
 tree and taps, without fill) over the core area left after the macros and their
 halos. For the top the slice footprints are left out as well. The targets are 54%
 in the slice and 52% in the top's own area, and the outlines below are derived
