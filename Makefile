@@ -177,7 +177,8 @@ handoff:
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
 	@! grep '^FAIL' $(HANDOFF_WORK)/checks.txt || { echo "handoff: a check failed, see $(HANDOFF_WORK)"; exit 1; }
 
-# Both levels rebuilt to GDS, then the sign-off of the slice, the top and the project's own checks
+# Both levels rebuilt to GDS, then the sign-off of the slice, the top, the project's own checks and the
+# hand-off views
 # Every step runs, so one run shows all that fails, and the target fails if any step did. The slice
 # runs first on the GDS copy that the top merges, since the top's run needs a passing run of the
 # slice on that same file. Both runs write their figures to runs/signoff.csv, for committing.
@@ -186,6 +187,7 @@ signoff: final-slice finish-top
 	signoff run signoff/swc_slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_slice || status=1; \
 	signoff run signoff/swc_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_top || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff || status=1; \
 	test $$status -eq 0 || echo "signoff: a step failed, see above"; \
 	exit $$status
 
