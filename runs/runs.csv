@@ -41,3 +41,15 @@ t22,swc_top,6_final,0.269,0.000,0.100,,0,303952,39.8,top_closure.rst,AXI inputs 
 t22s,swc_top,signoff,0.138,0.000,0.074,,8192 off-grid pins in the kit's SRAM inside the slices,303952,39.8,top_closure.rst,SIGNOFF FAIL on drc lvs levels and record; every other check passed (slack electrical ir clocks routing antenna gatesim mutants and the rest); the slice GDS copy had no passing run of its own and the run lacked --record
 t22s2,swc_top,signoff,0.138,0.000,0.074,,0,303952,39.8,top_closure.rst,t22 again with --record after s7r on the current slice GDS; SIGNOFF PASS; figures written to runs/signoff.csv
 f6,flat,signoff parasitics,0.138,0.000,0.066,,,,,flat_timing_signoff.rst,flat timing of t22 and s7 on the sign-off runs' slow and fast SPEF (capacitance x1.12 and x0.88); every mode passes; skew 0.493 ns clk and 0.071 ns ctl_clk
+t23,swc_top,5_1_grt failed,,,,23220,not routed,,,top_band_attempts.rst,band of 12 rows on t22's settings; 739 nets must leave the band under u_hist2_1 across 452 tracks
+t24,swc_top,5_1_grt failed,,,,262663,not routed,,,top_band_attempts.rst,t23 with each memory's data registers in a region under it; other cells kept out of the regions spilled into the slice channels
+t24b,swc_top,5_1_grt failed,,,,83733,not routed,,,top_band_attempts.rst,t24 with the slice row closed to global placement by a hard blockage
+t24c,swc_top,5_1_grt failed,,,,93980,not routed,,,top_band_attempts.rst,t23 with regions of nine rows under each memory; six rows left detailed placement 3119 sites short
+t25,swc_top,5_1_grt failed,,,,18349,not routed,,,top_band_attempts.rst,t23 with the memories' Metal5 supply stripes at 24 um in place of 12 um
+t26,swc_top,5_1_grt failed,,,,21241,not routed,,,top_band_attempts.rst,t23 with the RTL change for fewer east-west wires (runs/attempts/rtl_fewer_band_wires.patch)
+t27,swc_top,5_1_grt failed,,,,16084,not routed,,,top_band_attempts.rst,t23 with the RTL change and the 24 um Metal5 stripes
+t28,swc_top,5_1_grt failed,,,,10429,not routed,,,top_band_attempts.rst,t27 with a band of 14 rows; 706 nets across 511 tracks
+t29,swc_top,5_1_grt failed,,,,6557,not routed,,,top_band_attempts.rst,t27 with a band of 16 rows; 689 nets across 571 tracks
+t30,swc_top,5_1_grt failed,,,,6810,not routed,,,top_band_attempts.rst,t29 with each memory's data registers held under their data pins during global placement
+t31,swc_top,6_final,,,,,,,,top_band_attempts.rst,band of 20 rows with the 24 um Metal5 stripes and the clamp inputs kept from repair; sign-off slack +0.126 ns setup and +0.076 ns hold (--only slack)
+t31a,swc_top,6_final,,,,,,,,top_band_attempts.rst,t31 with the RTL change for fewer east-west wires; sign-off slack +0.060 ns setup and +0.058 ns hold (--only slack); not kept
