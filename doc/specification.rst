@@ -329,7 +329,9 @@ The tester card switches ``VDD_SW`` on request. ``pwr_req`` asks for the rail an
 ``pwr_good`` reports it. ``pwr_good`` is asynchronous and passes a two-stage
 synchronizer. Every slice output passes a clamp in the top on ``VDD``, built from
 ordinary gates: ``tg_code``, ``fail``, ``reg_ready``, ``reg_rdata``, ``bist_done``
-and ``scan_out`` clamp to 0, ``bist_fail`` clamps to 1. Isolation is driven by one
+and ``scan_out`` clamp to 0, ``bist_fail`` clamps to 1. Each slice output enters
+its clamp directly, with no buffer on ``VDD`` ahead of it, whose input would float
+while the rail is off. Isolation is driven by one
 register per slice at each group of clamps (south strip and north band). The
 sequencer loads these registers one cycle ahead, so isolation engages one edge
 after the sequencer decides it.
@@ -530,16 +532,23 @@ high. The end columns of 10.08 um hold no rows: they keep the side pins of
 size. Sized from the placed cell area, 10 rows gave the top's own area 49.8%,
 but global routing then overflowed along the band, which carries all the top's
 east-west wiring on Metal3 and Metal5 under the histogram SRAMs. Routing fitted
-only at 20 rows, where the own area reads 39.8% against the 52% target, and a
-band of 12 rows overflowed again by the slice row's north edge, where the slices'
-north pins and the east-west wiring meet. That miss is open: the band's wiring
-needs either fewer wires or more routing resource above it, not more rows.
+only at 20 rows, where the own area reads 39.8% against the 52% target. In a
+lower band the router overflows under the inner histogram SRAMs: each SRAM's pins
+span its whole south edge, so the band under it carries the SRAM's own data nets
+besides the through traffic, and its nets can leave only sideways within the
+band, since over an SRAM only TopMetal1 runs north-south. About 690 nets must
+leave the band under ``u_hist2_1``, where a band of N rows gives about
+452 + 30 (N - 12) tracks. Fewer east-west wires, Metal5 freed over the SRAMs and
+registers placed under their SRAM pins each took off part of the overflow but
+left that count, so the miss stays open.
 
 Power grid
 ~~~~~~~~~~
 
 The top's cells take their supplies from Metal1 rails, joined by TopMetal1 straps
 every 75.6 um to horizontal TopMetal2 stripes, which are the block's supply pins.
+Metal5 stripes 2 um wide every 24 um cross the histogram SRAMs' supply pins, so
+that most of Metal5 over the SRAMs is left to the band's wiring.
 The slices bring their own TopMetal1 grid, whose straps are their ``VDD_SW`` and
 ``VSS`` pins, and the TopMetal2 stripes cross them with a via at each crossing.
 No top TopMetal1 may cross a slice, so the band and the slice row meet only
