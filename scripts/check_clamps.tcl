@@ -2,9 +2,10 @@
 
 # Run as: sta -no_init -no_splash -exit scripts/check_clamps.tcl, with CLAMP_LIST, TOP_NETLIST, SLICE_LIB,
 # PLATFORM_DIR and SRAM_DIR, and CLAMP_FOUND to write the clamps as found. Every slice output must be
-# listed and must drive its listed clamp cell, of its type, directly, on either input, since the layout's
-# repair swaps the equivalent inputs of a gate. The clamp's other input must come from the listed
-# isolation register and test_mode alone.
+# listed and must drive its listed clamp cell directly, on either input, since the layout's repair swaps
+# the equivalent inputs of a gate. The cell must keep its listed function (and2 or or2); repair may size
+# it up to drive the wire behind it. The clamp's other input must come from the listed isolation register
+# and test_mode alone.
 
 set failures {}
 proc fail {message} {
@@ -112,8 +113,8 @@ foreach row $rows {
   }
   if {$gate_name ne $clamp_cell} {
     fail "$slice_pin is clamped by $gate_name ($gate_type), not by the listed $clamp_cell"
-  } elseif {$gate_type ne $cell_type} {
-    fail "$clamp_cell is a $gate_type, not a $cell_type"
+  } elseif {[regsub {_[0-9]+$} $gate_type ""] ne [regsub {_[0-9]+$} $cell_type ""]} {
+    fail "$clamp_cell is a $gate_type, not a $cell_type of any drive strength"
   } elseif {[llength $passed] == 0} {
     incr as_listed
   }
