@@ -53,3 +53,5 @@ t29,swc_top,5_1_grt failed,,,,6557,not routed,,,top_band_attempts.rst,t27 with a
 t30,swc_top,5_1_grt failed,,,,6810,not routed,,,top_band_attempts.rst,t29 with each memory's data registers held under their data pins during global placement
 t31,swc_top,6_final,,,,,,,,top_band_attempts.rst,band of 20 rows with the 24 um Metal5 stripes and the clamp inputs kept from repair; sign-off slack +0.126 ns setup and +0.076 ns hold (--only slack)
 t31a,swc_top,6_final,,,,,,,,top_band_attempts.rst,t31 with the RTL change for fewer east-west wires; sign-off slack +0.060 ns setup and +0.058 ns hold (--only slack); not kept
+mu1,swc_top,mutants,,,,,,,,mutant_survivors.rst,default draw; 26 of 30 caught and 19 of 20 in control; survivors 9 13 19 27 106
+mu2,swc_slice,mutants,,,,,,,,mutant_survivors.rst,default draw; 28 of 30 caught and 16 of 20 in control; survivors 20 24 90 96 100 103
