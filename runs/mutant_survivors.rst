@@ -185,3 +185,20 @@ Open
 - Mutant numbers follow the RTL. The table in ``tests/cases`` names each
   mutant by its kind and edit, so a changed RTL stops the script where an edit
   no longer matches.
+
+A memory fault test
+-------------------
+
+With the RTL change of ``runs/top_band_attempts.rst`` (attempt 1), which was not
+kept, the draw put one mutant on a compare bit of one window memory (bit 8 stuck
+at 0), and the top's check caught 25 of 30. No bench run ever saw a memory fail,
+since the kit's memory models never fail. A bench run ``test=bist_faults`` was
+written for it: each memory gets a project model (the sign-off configuration's
+``[[macro]] model``) that wraps the kit's model and sticks one read data bit when
+the bench asks, and 256 memory tests fault every data bit of all 16 memories
+once, one bit an engine at a time, each checking that exactly the engine of the
+faulty memory reports it. It caught that mutant (26 of 30), took the bench check
+from 17 s to 31 s, and failed 272 checks on the kit's own models, as it must.
+Since the RTL change was not kept, the test is kept as
+``runs/attempts/bist_fault_test.patch`` against that change and was not run
+against the design as built. Its gate-level run was not made.
