@@ -377,7 +377,10 @@ Isolation clamps
 
 Every slice output passes a clamp in the top on ``VDD``. The clamps are ordinary
 ``sg13g2_and2_1`` cells (clamp to 0) and ``sg13g2_or2_1`` cells (clamp to 1, for
-``bist_fail`` only) behind ``swc_clamp``, not isolation cells from a library. Each
+``bist_fail`` only) behind ``swc_clamp``, not isolation cells from a library.
+Each slice output enters its clamp directly: the layout never buffers the net
+ahead of a clamp, whose buffer would stand on ``VDD`` with a floating input while
+the rail is off, but it may size a clamp up to drive the wire behind it. Each
 slice has one isolation register for its 64 code clamps in the south pin strip
 and one for its other clamps in the north band. A register at 1 clamps.
 
@@ -405,9 +408,12 @@ is in the hand-off as ``clamp_list.csv``, with these columns:
      - the top net that the clamp drives
 
 The list is generated, so you never edit it. ``make clamp-list`` writes it again
-from the RTL and checks every listed cell against the synthesized top. It fails
-when a slice output bit has no clamp or two, or when a cell is missing, of the
-wrong type or not on its slice pin. Note that synthesis keeps each isolation
+from the RTL and checks every listed cell against the synthesized top, and
+``make handoff`` checks it against the final netlist, where
+``clamp_cells_final.csv`` names the cell found on each output. Each check fails
+when a slice output bit has no clamp or two, or when a cell is missing, of
+another function or not on its slice pin, and the final check also when any cell
+stands between a slice pin and its clamp. Note that synthesis keeps each isolation
 register as a flip-flop that holds the complement, so in the netlist the
 isolation signal is the inverted output of ``isolate_south[s]$_DFF_PP1_`` or
 ``isolate_north[s]$_DFF_PP1_``.
@@ -495,16 +501,19 @@ catches a slice or memory whose layout was not merged in.
 Open items
 ----------
 
-- Utilization of the top's own area is 39.8% against the specification's 52%
-  (run t22). The north band holds 20 rows, because bands of 10, 12, 16 and
-  18 rows overflowed in global routing.
-- The outline is 6,830.88 by 613.25 um (4,189,037 um2, run t22) against a goal
-  of at most 4,010,000 um2. A lower band changes the die height and the tap
-  positions under Outline and supplies.
+- Utilization of the top's own area is below the specification's 52%, because
+  the north band holds 20 rows: bands of 10 to 18 rows overflowed in global
+  routing under the inner histogram SRAMs, and three attempts to lower it did
+  not fit (the specification, section Floorplan).
+- The outline is 6,830.88 by 613.25 um (4,189,037 um2) against a goal of at most
+  4,010,000 um2. A lower band changes the die height and the tap positions under
+  Outline and supplies.
 - No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)
   refuses ``upf_version``, every supply and power state command, the
   ``-include_scope`` and ``-supply`` options of ``create_power_domain``, and the
   ``-elements``, ``-isolation_supply`` and ``-no_isolation`` options of
   ``set_isolation``. It accepts ``set_level_shifter`` and the rest of the domain
-  and isolation commands, but checks none of the names. The sign-off command
-  does not read UPF.
+  and isolation commands, but checks none of the names. The router's own UPF
+  reader accepts every command and checks no name either, and the sign-off
+  command does not read UPF. ``make handoff`` therefore checks that every
+  instance, port and net that the file names exists in the final netlist.
