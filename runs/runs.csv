@@ -55,3 +55,5 @@ t31,swc_top,6_final,,,,,,,,top_band_attempts.rst,band of 20 rows with the 24 um 
 t31a,swc_top,6_final,,,,,,,,top_band_attempts.rst,t31 with the RTL change for fewer east-west wires; sign-off slack +0.060 ns setup and +0.058 ns hold (--only slack); not kept
 mu1,swc_top,mutants,,,,,,,,mutant_survivors.rst,default draw; 26 of 30 caught and 19 of 20 in control; survivors 9 13 19 27 106
 mu2,swc_slice,mutants,,,,,,,,mutant_survivors.rst,default draw; 28 of 30 caught and 16 of 20 in control; survivors 20 24 90 96 100 103
+t32,swc_top,6_final,,,,,,,,release_rebuild.rst,t31 with the clamp enable nets kept from repair and 0.5 ns more asked at the core clock's outputs in repair; sign-off setup -0.112 ns (sync reset copy into the bridge); not kept
+t33,swc_top,6_final,,,,,,,,release_rebuild.rst,t32 with the synchronized reset copy moved to its registers; sign-off setup -0.015 ns (hist_access_wdata to u_hist_update3) and one memory output 0.66 fF over its load limit; not kept
