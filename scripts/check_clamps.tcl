@@ -13,13 +13,7 @@ proc fail {message} {
 }
 
 # Read the slow views and the netlist
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $::env(SLICE_LIB)
-read_verilog $::env(TOP_NETLIST)
-link_design swc_top
+source scripts/read_top_netlist.tcl
 puts "check clamps: $::env(CLAMP_LIST) against $::env(TOP_NETLIST)"
 
 # Read the list

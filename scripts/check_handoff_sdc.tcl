@@ -10,13 +10,7 @@ set failures {}
 puts "check sdc: $sdc"
 
 # Read the slow corner and the routed top, with the slices and memories as their timing views
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $::env(SLICE_LIB)
-read_verilog $::env(TOP_NETLIST)
-link_design swc_top
+source scripts/read_top_netlist.tcl
 
 # Read the file, where any message counts, a name that matches nothing among them
 # The timer's capture catches an error itself, so the error is kept aside here.

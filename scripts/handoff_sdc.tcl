@@ -9,13 +9,7 @@ set output $::env(HANDOFF_SDC)
 puts "handoff sdc: mode $mode from $project_sdc"
 
 # Read the slow corner, the routed top and its parasitics
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $::env(SLICE_LIB)
-read_verilog $::env(TOP_NETLIST)
-link_design swc_top
+source scripts/read_top_netlist.tcl
 read_spef $::env(TOP_SPEF)
 
 # Record the text of each object query, so that a constraint can be written with the query it was given
