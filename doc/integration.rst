@@ -26,13 +26,13 @@ tester card, not in the block, which contains no power switch.
    * - Supply
      - Power domain
      - Feeds
-     - TopMetal2 stripes (run t22)
-     - Power (run t22s2)
+     - TopMetal2 stripes (run r1)
+     - Power (run r1)
    * - ``VDD``
      - ``PD_TOP``, always on
      - top logic, histogram SRAMs, clamps and isolation registers
      - 15 of 4 um
-     - 19.4 mW
+     - 19.8 mW
    * - ``VDD_SW``
      - ``PD_SLICE``, switched by the card
      - the four slices and their window SRAMs
@@ -42,7 +42,7 @@ tester card, not in the block, which contains no power switch.
      - shared
      - both domains
      - 15 of 12 um
-     - 49.2 mW
+     - 49.6 mW
 
 The supply pins are horizontal TopMetal2 stripes across the whole width of the
 die, at a pitch of about 40 um. The abstract obstructs every layer from Metal1 to
@@ -56,7 +56,7 @@ from the routed layout and prints them in the form that the sign-off
 configuration takes. The table holds the outline and the taps together, so that
 one edit updates both when the outline changes.
 
-.. list-table:: Outline and supply taps, run t22 (um, from the lower left corner)
+.. list-table:: Outline and supply taps, run r1 (um, from the lower left corner)
    :header-rows: 1
 
    * - Item
@@ -76,7 +76,7 @@ one edit updates both when the outline changes.
      - 397.44
 
 The block's static IR drop was computed with ideal supplies at these taps. It
-came to 0.49% on ``VDD``, 0.27% on ``VSS`` and 0.16% on ``VDD_SW`` (run t22)
+came to 0.41% on ``VDD``, 0.32% on ``VSS`` and 0.16% on ``VDD_SW`` (run r1)
 against the 0.8% that the block may take, so any drop in your grid up to these
 points comes on top of it.
 
@@ -276,7 +276,7 @@ Scan
 
 Scan is full, in 11 chains that each stay on one clock and one supply. Every
 chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``, and all 22 pins lie
-on the east edge. Run f5 traced every chain through the routed netlists and
+on the east edge. Run r1 traced every chain through the routed netlists and
 shifted a pattern through all of them.
 
 .. list-table::
@@ -284,7 +284,7 @@ shifted a pattern through all of them.
 
    * - Chain ``i``, from ``scan_in[i]`` to ``scan_out[i]``
      - Clock
-     - Flops (run f5)
+     - Flops (run r1)
      - Route
    * - ``2s`` (0, 2, 4, 6)
      - ``clk``, gated for slice ``s``
@@ -508,6 +508,16 @@ Open items
 - The outline is 6,830.88 by 613.25 um (4,189,037 um2) against a goal of at most
   4,010,000 um2. A lower band changes the die height and the tap positions under
   Outline and supplies.
+- Flat timing over the top and the slices misses one port budget by 0.016 ns
+  (``scan_out[4]`` in ``func`` and ``slices_off``, run r1). Budgets count from
+  the mean clock arrival at the block's registers, and over the slices'
+  registers too that mean lies about 0.4 ns earlier than over the top's own,
+  which its sign-off uses. Outside scan shift the tester ignores ``scan_out``.
+- In ``swc_top_slices_off.sdc`` the case analysis holds two of slice 3's clamp
+  enable pins at 1 while the timer propagates 0 to them, because layout repair
+  drove them from another clamp group's inverter. The sign-off command's
+  constraint checks pass, and the clamps of that slice are held by their
+  registers in the mode all the same.
 - No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)
   refuses ``upf_version``, every supply and power state command, the
   ``-include_scope`` and ``-supply`` options of ``create_power_domain``, and the
