@@ -11,14 +11,7 @@ set work $::env(UPF_WORK)
 file mkdir $work
 
 # Read the routed top
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
-read_lef $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
-read_lef $::env(SLICE_LEF)
-read_def $::env(TOP_DEF)
+source [file join [file dirname [info script]] read_top_def.tcl]
 
 # Give a command to the reader alone, and return its refusal, or its messages where it took the command
 proc read_alone {command path} {
