@@ -59,10 +59,23 @@ if {$sdc_mode eq "scan_shift"} {
 }
 
 # Slices switched off
-# Case analysis: isolation holds every slice output clamp, so no path leaves a slice.
+# Case analysis: isolation holds every slice output clamp, so no path leaves a slice. Each clamp gate's
+# enable input, the one that no slice output drives, is held: 0 on an AND clamp, 1 on an OR clamp.
+# The pins are found by their drivers, since layout repair swaps a gate's equal inputs and may rebuild
+# the enable fanout through another group's inverter.
 if {$sdc_mode eq "slices_off"} {
-  set_case_analysis 1 [get_pins -hierarchical *g_low.u_inv/A]
-  set_case_analysis 1 [get_pins -hierarchical *g_high.g_bit*.u_or/B]
+  foreach pin [get_pins -hierarchical {*g_low.g_bit*.u_and/A *g_low.g_bit*.u_and/B *g_high.g_bit*.u_or/A
+      *g_high.g_bit*.u_or/B}] {
+    set from_slice 0
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[string match u_slice* [get_full_name $driver]]} {
+        set from_slice 1
+      }
+    }
+    if {!$from_slice} {
+      set_case_analysis [expr {[string match *u_or/* [get_full_name $pin]] ? 1 : 0}] $pin
+    }
+  }
 }
 
 # Port drivers and loads
