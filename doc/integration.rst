@@ -513,11 +513,6 @@ Open items
   the mean clock arrival at the block's registers, and over the slices'
   registers too that mean lies about 0.4 ns earlier than over the top's own,
   which its sign-off uses. Outside scan shift the tester ignores ``scan_out``.
-- In ``swc_top_slices_off.sdc`` the case analysis holds two of slice 3's clamp
-  enable pins at 1 while the timer propagates 0 to them, because layout repair
-  drove them from another clamp group's inverter. The sign-off command's
-  constraint checks pass, and the clamps of that slice are held by their
-  registers in the mode all the same.
 - No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)
   refuses ``upf_version``, every supply and power state command, the
   ``-include_scope`` and ``-supply`` options of ``create_power_domain``, and the

@@ -39,7 +39,8 @@ Verdicts
    * - Flat clock skew, slow corner
      - pass: 0.498 ns on ``clk`` over 8,990 registers, 0.125 ns on ``ctl_clk``
    * - Hand-off
-     - 21 files written; ``sdc_slices_off`` and ``clamps_final`` failed
+     - 21 files written; ``sdc_slices_off`` and ``clamps_final`` failed, and
+       both passed after the changes described below
 
 Figures of the sign-off runs (``runs/signoff.csv``):
 
@@ -116,12 +117,33 @@ in place of buffering their outputs. The check now asks for the same function at
 any drive strength; with that (commit ``1f8d620``) ``make handoff`` on the same
 layouts passed it, and failed only ``sdc_slices_off``.
 
-``sdc_slices_off`` holds every clamp group's enable pin at 1 by case analysis, as
-the project's constraints do. In slice 3, repair had driven the scan clamps' and
-``bist_fail`` clamp's enables from another group's inverter, so the timer
-propagates 0 to two of those pins against the constraint. The sign-off command's
-own ``sdc``, ``constrained`` and ``exceptions`` checks pass. Keeping the enable
-nets from repair (t32) removed the cause but came with the setup miss above.
+``sdc_slices_off`` held every clamp group's enable pin at 1 by case analysis, as
+the project's constraints did, naming each group's enable inverter. In slice 3,
+repair had driven the scan clamps' and ``bist_fail`` clamp's enables from another
+group's inverter, so the timer propagated 0 to two of those pins against the
+constraint. The sign-off command's own ``sdc``, ``constrained`` and
+``exceptions`` checks passed. Keeping the enable nets from repair (t32) removed
+the cause but came with the setup miss above.
+
+The constraints now hold each clamp gate's enable input instead, the input that
+no slice output drives, found by its driver: 372 pins, 0 on the AND clamps and 1
+on the OR clamps. Only the ``slices_off`` mode reads those lines, so synthesis and
+layout, which read ``func`` and ``scan_shift``, are unchanged (run r1b below). On
+r1's layouts, ``make handoff`` then passed all 11 checks, and the top's sign-off
+checks that read the constraints (``sdc``, ``constrained``, ``exceptions``,
+``slack``, ``clocks``, ``electrical``, ``crossings``) passed again, with the same
+slack (+0.126 ns, +0.076 ns). The rest of the top's sign-off was not repeated.
+
+Run r1b
+-------
+
+The same clone, with the new ``slices_off`` constraints, built the top again
+from synthesis (``make final-slice finish-top``; the slice's inputs had not
+changed, so it was not rebuilt). The top's final DEF, netlist and merged GDS
+came out byte for byte as r1's (sha256 ``1253437a...``, ``9fda052e...``,
+``cc0da6f2...``), and so did the slice's GDS (``9a8f2977...``), so r1's sign-off
+runs stand for this layout. It also shows the merged GDS reproducible across two
+whole builds.
 
 What was not run
 ----------------

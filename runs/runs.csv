@@ -60,4 +60,5 @@ t33,swc_top,6_final,,,,,,,,release_rebuild.rst,t32 with the synchronized reset c
 r1,swc_slice,signoff,0.880,0.000,0.066,,0,230797,53.9,release_rebuild.rst,make signoff on a fresh clone of a6f579f; SIGNOFF PASS with --record; the same layout with --release also PASS
 r1,swc_top,signoff,0.126,0.000,0.076,,0,310090,40.6,release_rebuild.rst,make signoff on a fresh clone of a6f579f; SIGNOFF OPEN (goals: die area in pending); --release FAIL on goals and on record against the figures committed before it; IR 0.41% VDD 0.32% VSS 0.16% VDD_SW; 49.6 mW
 r1,flat,signoff parasitics,-0.016,-0.016,0.043,,,,,release_rebuild.rst,make checks in make signoff; scan shift and both four-state runs pass; skew 0.498 ns clk and 0.125 ns ctl_clk; flat setup misses at scan_out[4] in func
-r1,handoff,handoff,,,,,,,,release_rebuild.rst,21 files; 10 of 11 checks pass at commit 1f8d620 (sdc_slices_off fails); at a6f579f clamps_final also failed on sized-up clamps
+r1,handoff,handoff,,,,,,,,release_rebuild.rst,21 files; at a6f579f sdc_slices_off and clamps_final failed; with the clamp check of d20ad02 and the slices_off constraints mended all 11 checks pass on the same layouts
+r1b,swc_top,6_final,,,,,,,,release_rebuild.rst,the top rebuilt from synthesis with the slices_off constraints changed; final DEF netlist and GDS byte for byte as r1
