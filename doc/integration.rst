@@ -509,7 +509,7 @@ Open items
   4,010,000 um2. A lower band changes the die height and the tap positions under
   Outline and supplies.
 - Flat timing over the top and the slices misses one port budget by 0.016 ns
-  (``scan_out[4]`` in ``func`` and ``slices_off``, run r1). Budgets count from
+  (``scan_out[4]`` in ``func``, run r1). Budgets count from
   the mean clock arrival at the block's registers, and over the slices'
   registers too that mean lies about 0.4 ns earlier than over the top's own,
   which its sign-off uses. Outside scan shift the tester ignores ``scan_out``.

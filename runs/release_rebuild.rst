@@ -35,7 +35,9 @@ Verdicts
      - pass
    * - Flat timing on the sign-off runs' parasitics
      - fail: setup -0.016 ns at ``scan_out[4]`` in ``func`` and ``slices_off``
-       at the slow corner; hold +0.043 ns at the fast corner
+       at the slow corner (in ``func`` alone with the mended ``slices_off``
+       constraints, where that mode reads +0.126 ns); hold +0.043 ns at the
+       fast corner
    * - Flat clock skew, slow corner
      - pass: 0.498 ns on ``clk`` over 8,990 registers, 0.125 ns on ``ctl_clk``
    * - Hand-off
@@ -143,7 +145,10 @@ changed, so it was not rebuilt). The top's final DEF, netlist and merged GDS
 came out byte for byte as r1's (sha256 ``1253437a...``, ``9fda052e...``,
 ``cc0da6f2...``), and so did the slice's GDS (``9a8f2977...``), so r1's sign-off
 runs stand for this layout. It also shows the merged GDS reproducible across two
-whole builds.
+whole builds. Flat timing on r1's parasitics with the new constraints, run by its
+script directly because the rebuilt database is newer than those parasitics, gave
+the same -0.016 ns in ``func`` and +0.126 ns in ``slices_off``, where the held
+enable inputs now cut the isolation registers' paths through the clamps.
 
 What was not run
 ----------------
