@@ -108,7 +108,14 @@ path of the bridge and register file 3 mm away. Run t33 added a move of that cop
 to the middle of the 744 registers it reaches, and then missed setup by 0.015 ns
 on the histogram access broadcast and a memory output's load limit by 0.66 fF.
 Both were set aside, since r1 was already running; their scripts are kept as
-``runs/attempts/top_layout_margins.patch``.
+``runs/attempts/top_layout_margins.patch``. Run t34 then asked the repair for the
+0.5 ns at the slices' eight scan outputs alone, on r1's settings. Its placement
+was r1's to the checksum, but after the clock tree and routing its top missed
+setup at sign-off by 0.172 ns on the histogram access broadcast
+(``u_regfile.hist_access_wdata`` to ``u_hist_update3``) and recovery by 0.162 ns
+at ``isolate_south[2]``. The top's slack at sign-off is thin enough that any
+change to the repair moves some path across zero, so the remaining miss wants an
+ECO stage on r1's routed database, or more margin on the broadcast in the design.
 
 The hand-off misses
 -------------------
