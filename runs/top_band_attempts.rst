@@ -202,9 +202,11 @@ either, it added RTL after the freeze, and on the 20-row band its routed top
 (run t31a) read +0.060 ns of setup and +0.058 ns of hold at sign-off
 (``--only slack``) against +0.126 ns and +0.076 ns without it (run t31). Attempt 3 made routing worse.
 
-Run t31 is the top that was signed off: t22's settings, attempt 2, and the
-isolation clamps kept from repair (their input nets are not buffered, and each
-north clamp stands at its slice pin). A band that fits needs fewer nets leaving
+Run t31 has t22's settings, attempt 2, and the isolation clamps kept from repair
+(their input nets are not buffered, and each north clamp stands at its slice
+pin). The clean rebuild r1 built the same top from the same commit, with the same
+database checksums through the clock tree, and that build was taken to sign-off
+(``runs/release_rebuild.rst``). A band that fits needs fewer nets leaving
 the area under each inner memory. Two causes remain that no attempt reached: the
 memories' pins span their whole width on the south edge, so every memory's data
 nets run along the band under it, and the band is the only way east-west past a
