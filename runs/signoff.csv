@@ -27,12 +27,12 @@ swc_top,cell_area_um2,310090
 swc_top,core_area_um2,4.15714e+06
 swc_top,die_area_um2,4.18904e+06
 swc_top,excepted_endpoints,62
-swc_top,exceptions,15
+swc_top,exceptions,14
 swc_top,hold_slack_ns,0.075689
 swc_top,max_delays_ns,22.5
 swc_top,period_ns,7.5
 swc_top,power_mw,49.6482
 swc_top,setup_slack_ns,0.125926
 swc_top,synth_cells,7532
-swc_top,timed_endpoints,20867
+swc_top,timed_endpoints,20559
 swc_top,wire_length_um,2.38072e+06
