@@ -2,9 +2,13 @@ include = "signoff/swc_top.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "ctl_clk"]]
 
+# The ECO stage times the routed start before its edits with -D layout=build/flow/swc_top/eco/start.def
+[vars]
+layout = "build/flow/swc_top/results/ihp-sg13g2/swc_top/base/6_final.def"
+
 [files]
 synth = "build/flow/swc_top/synth/swc_top.v"
-def = "build/flow/swc_top/results/ihp-sg13g2/swc_top/base/6_final.def"
+def = "$layout"
 gds = "build/flow/swc_top/results/ihp-sg13g2/swc_top/base/6_final.gds"
 
 # Supply taps: five on TopMetal2 for each rail, spread along the die (make taps-top prints them from
@@ -115,3 +119,9 @@ from = ["ctl_rst_n"]
 to = ["u_control_reset_sync.sync1", "u_control_reset_sync.release1", "u_control_reset_sync.release2"]
 modes = ["func", "slices_off"]
 reason = "the control reset asserts asynchronously and enters only its synchronizer, which releases it on ctl_clk"
+
+# The timing ECO sizes cells of the routed top and routes their nets again; all else stays
+[frozen]
+start = "build/flow/swc_top/eco/start.def"
+keep = ["logic", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+reason = "the timing ECO on the routed top sizes cells in place and routes only their nets again"
