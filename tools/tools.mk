@@ -108,13 +108,30 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v
 # Slice clock tree, routing, fill, final report and merged GDS
 # The merge stamps the time into the GDS, so its dates are fixed at once, and the same layout gives the
 # same bytes.
-$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/1_2_yosys.v
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/1_2_yosys.v | $(SLICE_BUILD)/merge_inputs.sha256
 	$(call stock_flow,swc_slice,$(SLICE_BUILD),$(SLICE_RESULTS)) finish
 	python3 scripts/gds_dates.py $(SLICE_RESULTS)/6_final.gds
 route-slice: $(SLICE_RESULTS)/6_final.odb
 
+# GDS merge of each level, redone when the LEF files that it reads or their paths change
+# The stock rule remakes klayout.lyt by date alone, while the file gives each LEF's path relative to
+# the results folder. A build tree used from another folder then reads LEFs that are not there, and
+# the merge drops their vias with a warning only. The merge's own list is therefore stamped here.
+SLICE_OBJECTS := $(SLICE_BUILD)/objects/ihp-sg13g2/swc_slice/base
+TOP_OBJECTS := $(TOP_BUILD)/objects/ihp-sg13g2/swc_top/base
+MERGE_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
+$(SLICE_BUILD)/merge_inputs.sha256: FORCE
+	$(call content_stamp,$(SLICE_RESULTS) $(SLICE_OBJECTS),$(MERGE_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+$(TOP_BUILD)/merge_inputs.sha256: FORCE
+	$(call content_stamp,$(TOP_RESULTS) $(TOP_OBJECTS),$(MERGE_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+		$(SLICE_VIEWS)/swc_slice.lef $(SLICE_BUILD)/final/swc_slice.gds)
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/merge_inputs.sha256
+	rm -f $(SLICE_OBJECTS)/klayout.lyt
+	$(call stock_flow,swc_slice,$(SLICE_BUILD),$(SLICE_RESULTS)) do-gds
+	python3 scripts/gds_dates.py $@
+
 # Copies of the routed slice for the sign-off command, which a later rebuild leaves alone
-final-slice: $(SLICE_RESULTS)/6_final.odb
+final-slice: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
 	mkdir -p $(SLICE_BUILD)/final
 	cp $(SLICE_BUILD)/synth/swc_slice.v $(SLICE_BUILD)/final/swc_slice.synth.v
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final/swc_slice.def
@@ -292,13 +309,93 @@ grt-top: $(TOP_RESULTS)/1_2_yosys.v
 route-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) route
 finish-top: $(TOP_RESULTS)/1_2_yosys.v
-	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) finish
-	python3 scripts/gds_dates.py $(TOP_RESULTS)/6_final.gds
+	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/6_final.gds
 
-# Merge the top's GDS again from its routed database, no earlier stage rerun
-gds-top:
+# Timing ECO on the routed top
+#
+# The flat design's endpoints below the margins, timed on the sign-off command's own extraction of the
+# routed start (a slack run of each level), decide the edits. The ECO sizes cells in place, routes
+# their nets again and writes the fill stage's database, from which the stock flow's final report and
+# the GDS merge follow. The stage is redone when its inputs' content changes.
+TOP_ECO := $(TOP_BUILD)/eco
+ECO_SETUP_MARGIN := 0.05
+ECO_HOLD_MARGIN := 0.02
+ECO_MODES := func slices_off scan_shift
+ECO_SIGNOFF_CORES ?= 4
+ECO_SCRIPTS := tools/eco/eco_endpoints.tcl tools/eco/top_eco.tcl tools/checks/flat_load.tcl tools/checks/write_netlist.tcl \
+	scripts/eco_compare.py flow/scripts/read_corner.tcl flow/scripts/lef_via_resistance.tcl flow/scripts/top_fastroute.tcl
+ECO_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_VIEW_DIR=$(SLICE_VIEWS) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef
+SIGNOFF_FAST_SPEF := parasitics/fast_1p32V_m40C.spef
+
+$(TOP_ECO)/inputs.sha256: FORCE
+	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb \
+		$(SLICE_BUILD)/final/swc_slice.def $(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib \
+		$(SLICE_VIEWS)/swc_slice_fast.lib constraints/swc_top.sdc constraints/swc_slice.sdc $(ECO_SCRIPTS))
+
+# Write the start as DEF and as a netlist, then time both levels with the sign-off command
+$(TOP_ECO)/start.stamp: $(TOP_ECO)/inputs.sha256
+	IN_DB=$(TOP_RESULTS)/5_route.odb OUT_DEF=$(TOP_ECO)/start.def $(ROUTER) -exit scripts/write_def.tcl > $(TOP_ECO)/start_def.log 2>&1
+	CHECK_ODB=$(TOP_RESULTS)/5_route.odb CHECK_NETLIST=$(TOP_ECO)/start.v $(ROUTER) -exit tools/checks/write_netlist.tcl \
+		> $(TOP_ECO)/start_netlist.log 2>&1
+	CHECK_ODB=$(SLICE_RESULTS)/6_final.odb CHECK_NETLIST=$(TOP_ECO)/slice.v $(ROUTER) -exit tools/checks/write_netlist.tcl \
+		> $(TOP_ECO)/slice_netlist.log 2>&1
+	signoff run signoff/swc_top.toml --only slack -D layout=$(TOP_ECO)/start.def -j $(ECO_SIGNOFF_CORES) \
+		--out $(TOP_ECO)/signoff_top > $(TOP_ECO)/signoff_top.log 2>&1 & top=$$!; \
+	signoff run signoff/swc_slice.toml --only slack -j $(ECO_SIGNOFF_CORES) --out $(TOP_ECO)/signoff_slice \
+		> $(TOP_ECO)/signoff_slice.log 2>&1; wait $$top; \
+	tail -1 $(TOP_ECO)/signoff_top.log; tail -1 $(TOP_ECO)/signoff_slice.log
+	@for spef in $(addprefix $(TOP_ECO)/signoff_top/,$(SIGNOFF_SLOW_SPEF) $(SIGNOFF_FAST_SPEF)) \
+			$(addprefix $(TOP_ECO)/signoff_slice/,$(SIGNOFF_SLOW_SPEF) $(SIGNOFF_FAST_SPEF)); do \
+		test -s $$spef -a $$spef -nt $(TOP_ECO)/inputs.sha256 || { echo "eco: no sign-off parasitics $$spef"; exit 1; }; \
+	done
+	touch $@
+
+# Flat endpoints below the margins, every mode at the slow corner, then the fast corner with the hold
+# slack of every endpoint that the slow paths' cells reach
+$(TOP_ECO)/endpoints.stamp: $(TOP_ECO)/start.stamp
+	rm -f $(TOP_ECO)/endpoints_*.tsv
+	for corner in slow fast; do \
+		if [ $$corner = slow ]; then spef=$(SIGNOFF_SLOW_SPEF); else spef=$(SIGNOFF_FAST_SPEF); fi; \
+		for mode in $(ECO_MODES); do \
+			$(ECO_ENV) ECO_ENDPOINTS=$(TOP_ECO)/endpoints_$${mode}_$$corner.tsv ECO_WATCH=$(TOP_ECO)/watch.txt \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_CLOCKS=propagated \
+			CHECK_TOP_NETLIST=$(TOP_ECO)/start.v CHECK_SLICE_NETLIST=$(TOP_ECO)/slice.v \
+			CHECK_TOP_SPEF=$(TOP_ECO)/signoff_top/$$spef CHECK_SLICE_SPEF=$(TOP_ECO)/signoff_slice/$$spef \
+			$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl > $(TOP_ECO)/endpoints_$${mode}_$$corner.log 2>&1 || \
+			{ tail -5 $(TOP_ECO)/endpoints_$${mode}_$$corner.log; exit 1; }; \
+			grep '^ECO_ENDPOINTS' $(TOP_ECO)/endpoints_$${mode}_$$corner.log; \
+		done; \
+		if [ $$corner = slow ]; then \
+			awk -F'\t' '$$1 == "setup" || $$1 == "fanout" {print $$4}' $(TOP_ECO)/endpoints_*_slow.tsv | sort -u \
+				> $(TOP_ECO)/watch.txt; \
+		fi; \
+	done
+	touch $@
+
+# Size the cells, route their nets, and write the fill stage's database
+$(TOP_ECO)/final.stamp: $(TOP_ECO)/endpoints.stamp
+	$(ECO_ENV) ECO_ENDPOINT_FILES="$$(ls $(TOP_ECO)/endpoints_*.tsv)" ECO_START_ODB=$(TOP_RESULTS)/5_route.odb \
+		ECO_SPEF_SLOW=$(TOP_ECO)/signoff_top/$(SIGNOFF_SLOW_SPEF) ECO_OUT_ODB=$(TOP_RESULTS)/6_1_fill.odb \
+		ECO_CHANGES=$(TOP_ECO)/changes.tsv MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+		FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" $(ROUTER) -threads 8 -exit tools/eco/top_eco.tcl > $(TOP_ECO)/eco.log 2>&1 || \
+		{ grep -E '^top_eco|Error' $(TOP_ECO)/eco.log; exit 1; }
+	grep -E '^top_eco' $(TOP_ECO)/eco.log
+
+# Final report of the changed database, then every change listed against the start
+	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	python3 -B scripts/eco_compare.py $(TOP_ECO)/start.def $(TOP_RESULTS)/6_final.def --changes $(TOP_ECO)/changes.tsv \
+		> $(TOP_ECO)/compare.txt; status=$$?; cat $(TOP_ECO)/compare.txt; exit $$status
+	touch $@
+
+# Merge the top's GDS from its final database
+$(TOP_RESULTS)/6_final.gds: $(TOP_ECO)/final.stamp $(TOP_BUILD)/merge_inputs.sha256
+	rm -f $(TOP_OBJECTS)/klayout.lyt
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) do-gds
-	python3 scripts/gds_dates.py $(TOP_RESULTS)/6_final.gds
+	python3 scripts/gds_dates.py $@
+gds-top: $(TOP_RESULTS)/6_final.gds
 
 # Trace the top's scan chains on its latest database (TRACE_DB names another)
 TRACE_DB ?= $(lastword $(sort $(wildcard $(TOP_RESULTS)/[3-6]_*.odb)))

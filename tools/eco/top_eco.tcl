@@ -1,0 +1,281 @@
+# Timing ECO on the routed top
+
+set margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set nanoseconds 1e9
+
+# Read the flat endpoints below the margins
+# Setup misses are fixed here. Hold misses would need delay cells, which this stage does not add, so
+# it stops on them rather than leave them.
+set endpoints [dict create]
+set watched [dict create]
+foreach file $::env(ECO_ENDPOINT_FILES) {
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign [split $line "\t"] check mode corner endpoint slack start instances
+    switch $check {
+      setup {
+        if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint slack]} {
+          dict set endpoints $endpoint [dict create slack $slack mode $mode corner $corner start $start \
+            instances [split $instances ,]]
+        }
+      }
+      hold {
+        error "top_eco: hold at $endpoint in $mode at $corner is $slack ns, under $hold_margin ns"
+      }
+      fanout {
+        # read by the fast corner's sessions, which give these endpoints' hold slack
+      }
+      watch_hold {
+        if {![dict exists $watched $endpoint] || $slack < [dict get $watched $endpoint]} {
+          dict set watched $endpoint $slack
+        }
+      }
+      default {
+        error "top_eco: unknown line in $file: $line"
+      }
+    }
+  }
+  close $stream
+}
+puts "top_eco: [dict size $endpoints] endpoints below the setup margin of $margin ns"
+dict for {endpoint entry} $endpoints {
+  puts [format "top_eco: %s %.4f ns in %s at %s from %s" $endpoint [dict get $entry slack] [dict get $entry mode] \
+    [dict get $entry corner] [dict get $entry start]]
+}
+
+# Time the routed top at the slow corner with the sign-off parasitics of the start
+set modes [lsort -unique [lmap entry [dict values $endpoints] {dict get $entry mode}]]
+if {[llength $modes] > 1} {
+  error "top_eco: endpoints below the margin in several modes ($modes); fix one mode a run"
+}
+set ::env(VIEW_CORNER) slow
+set ::env(LEVEL) swc_top
+source flow/scripts/read_corner.tcl
+read_db $::env(ECO_START_ODB)
+set ::SIGNOFF_MODE [expr {[llength $modes] ? [lindex $modes 0] : "func"}]
+set ::clock_tree_built 1
+read_sdc constraints/swc_top.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/lef_via_resistance.tcl
+read_spef $::env(ECO_SPEF_SLOW)
+
+# Group the cells into families of one function and several drive strengths
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set families [dict create]
+foreach cell [get_lib_cells */sg13g2_*] {
+  set name [get_name $cell]
+  if {$name in $dont_use || [regexp {^sg13g2_(s?df|dl|lgcp|slgcp|tie|fill|decap|tap|antenna)} $name]} {
+    continue
+  }
+  if {[regexp {^(sg13g2_.+)_([0-9]+)$} $name -> family drive]} {
+    dict lappend families $family [list $drive $name]
+  }
+}
+dict for {family sizes} $families {
+  dict set families $family [lmap size [lsort -integer -index 0 -unique $sizes] {lindex $size 1}]
+}
+
+proc find_endpoint {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] == 0} {
+    error "top_eco: endpoint $name is not in the design"
+  }
+  return $object
+}
+
+proc endpoint_slack {object} {
+  return [expr {[[find_timing_paths -path_delay max -to $object] slack] * $::nanoseconds}]
+}
+
+proc hold_slack {object} {
+  set end [find_timing_paths -path_delay min -to $object]
+  if {[llength $end] == 0} {
+    return ""
+  }
+  return [expr {[$end slack] * $::nanoseconds}]
+}
+
+# Largest share of its hold slack at the fast corner that any watched endpoint has lost
+# Delays shrink less at the fast corner than at the slow one, so the slow corner's loss bounds it.
+proc hold_use {} {
+  set worst 0.0
+  dict for {endpoint start} $::watch_start {
+    set slack [hold_slack [dict get $::watch_objects $endpoint]]
+    set loss [expr {$start - $slack}]
+    set room [expr {[dict get $::watched $endpoint] - $::hold_margin}]
+    set worst [expr {max($worst, $room > 0 ? $loss / $room : ($loss > 0 ? 2.0 : 0.0))}]
+  }
+  return $worst
+}
+
+proc worst_setup {} {
+  return [expr {[sta::worst_slack_cmd max] * $::nanoseconds}]
+}
+
+# Next larger size of an instance's cell, or nothing
+proc larger_cell {instance} {
+  set cell [get_name [get_lib_cells -of_objects $instance]]
+  if {![regexp {^(sg13g2_.+)_([0-9]+)$} $cell -> family drive] || ![dict exists $::families $family]} {
+    return ""
+  }
+  set sizes [dict get $::families $family]
+  set index [lsearch -exact $sizes $cell]
+  if {$index < 0 || $index == [llength $sizes] - 1} {
+    return ""
+  }
+  return [lindex $sizes [expr {$index + 1}]]
+}
+
+# Slack of every endpoint near the margin, to show what the edits cost elsewhere
+proc near_endpoints {limit} {
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [$end pin]] [expr {[$end slack] * $::nanoseconds}]
+  }
+  return $slacks
+}
+set watch_start [dict create]
+set watch_objects [dict create]
+dict for {endpoint slack} $watched {
+  set object [find_endpoint $endpoint]
+  set start [hold_slack $object]
+  if {$start ne ""} {
+    dict set watch_objects $endpoint $object
+    dict set watch_start $endpoint $start
+  }
+}
+puts "top_eco: [dict size $watch_start] endpoints watched for hold"
+set start_wns [worst_setup]
+set start_near [near_endpoints 0.5]
+puts [format "top_eco: the top's own worst setup slack %.4f ns, %d endpoints under 0.5 ns" $start_wns \
+  [dict size $start_near]]
+
+# Size the cells of each path, the largest gain first, until it meets the margin
+# A change is kept only where the top's own worst slack stays within a picosecond, and no endpoint
+# that the path's cells reach loses more hold slack than it has at the fast corner.
+set plan {}
+foreach endpoint [lsort -command {apply {{a b} {
+    expr {[dict get $::endpoints $a slack] < [dict get $::endpoints $b slack] ? -1 : 1}}}} [dict keys $endpoints]] {
+  set entry [dict get $endpoints $endpoint]
+  set object [find_endpoint $endpoint]
+  set need [expr {$margin - [dict get $entry slack]}]
+  if {![dict exists $watch_start $endpoint]} {
+    error "top_eco: no hold slack at the fast corner for $endpoint"
+  }
+  set before [endpoint_slack $object]
+  puts [format "top_eco: %s needs %.4f ns; its slack in the top alone %.4f ns" $endpoint $need $before]
+  set candidates [lmap name [dict get $entry instances] {
+    set instance [get_cells -quiet $name]
+    if {[llength $instance] == 0} {
+      error "top_eco: instance $name of the path to $endpoint is not in the design"
+    }
+    set instance
+  }]
+  set gained 0.0
+  while {$gained < $need} {
+    set best ""
+    set best_slack [endpoint_slack $object]
+    foreach instance $candidates {
+      set larger [larger_cell $instance]
+      if {$larger eq ""} {
+        continue
+      }
+      set cell [get_name [get_lib_cells -of_objects $instance]]
+      replace_cell $instance $larger
+      set slack [endpoint_slack $object]
+      set wns [worst_setup]
+      set hold [hold_use]
+      replace_cell $instance $cell
+      if {$wns >= min($start_wns, $margin) - 0.001 && $slack > $best_slack + 0.0005 && $hold <= 1.0} {
+        set best $instance
+        set best_cell $larger
+        set best_slack $slack
+      }
+    }
+    if {$best eq ""} {
+      error [format "top_eco: sizing gains %.4f of the %.4f ns that %s needs" $gained $need $endpoint]
+    }
+    set from [get_name [get_lib_cells -of_objects $best]]
+    replace_cell $best $best_cell
+    lappend plan [list [get_full_name $best] $from $best_cell]
+    set gained [expr {$best_slack - $before}]
+    puts [format "top_eco: size %s from %s to %s, %s gains %.4f ns, to %.4f ns flat" [get_full_name $best] $from \
+      $best_cell $endpoint $gained [expr {[dict get $entry slack] + $gained}]]
+  }
+}
+
+# Show what the sizes cost the other endpoints near the margin
+set end_near [near_endpoints 0.5]
+set losses 0
+dict for {endpoint slack} $start_near {
+  if {[dict exists $end_near $endpoint]} {
+    set change [expr {[dict get $end_near $endpoint] - $slack}]
+    if {$change < -0.003} {
+      puts [format "top_eco: %s loses %.4f ns (%.4f to %.4f)" $endpoint [expr {-$change}] $slack \
+        [dict get $end_near $endpoint]]
+      incr losses
+    }
+  }
+}
+puts [format "top_eco: planned %d sizes; the top's own worst setup slack %.4f to %.4f ns; %d endpoints lose over 3 ps; %.1f%% of the watched hold slack used" \
+  [llength $plan] $start_wns [worst_setup] $losses [expr {100 * [hold_use]}]]
+
+# Undo the sizes, open the edit session, and size again
+foreach step [lreverse $plan] {
+  lassign $step name from to
+  replace_cell [get_cells $name] $from
+}
+source flow/scripts/top_fastroute.tcl
+follow_edits
+set changed {}
+foreach step $plan {
+  lassign $step name from to
+  replace_cell [get_cells $name] $to
+  lappend changed $name
+}
+
+# Keep every other cell where it stands; fillers may give way
+set block [ord::get_db_block]
+set locked {}
+foreach instance [$block getInsts] {
+  if {[$instance getName] in $changed || [[$instance getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  if {[$instance getPlacementStatus] eq "PLACED"} {
+    $instance setPlacementStatus LOCKED
+    lappend locked $instance
+  }
+}
+
+# Place and route the changed cells
+set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res]]
+puts "top_eco: follow_edits $result"
+global_route -end_incremental
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+
+# Fill the gaps that the larger cells left, and check the result
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+set faults [check_wiring]
+if {$faults > 0} {
+  error "top_eco: $faults wiring faults after the ECO"
+}
+
+# Write the design and the list of changes
+write_db $::env(ECO_OUT_ODB)
+set changes [open $::env(ECO_CHANGES) w]
+foreach step $plan {
+  puts $changes "size\t[join $step \t]"
+}
+close $changes
+puts "top_eco: wrote $::env(ECO_OUT_ODB) with [llength $plan] sizes"
