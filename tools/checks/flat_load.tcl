@@ -24,8 +24,12 @@ if {$corner eq "slow"} {
   read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
   read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
   read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+} elseif {$corner eq "typ"} {
+  read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty $sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+  read_liberty $sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 } else {
-  error "flat_timing: corner $corner is not slow or fast"
+  error "flat_timing: corner $corner is not slow, typ or fast"
 }
 
 # Link the top over the slices' own netlist
