@@ -245,6 +245,44 @@ check-skew: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF_SLOW) $
 	$(CLOCK_SKEW) > $(CHECK_DIR)/skew/clock_skew.log 2>&1 || tail -5 $(CHECK_DIR)/skew/clock_skew.log
 	python3 -B scripts/skew_summary.py $(CHECK_DIR)/skew/clock_skew.log --limit $(SKEW_LIMIT_NS) --clocks "$(CHECK_CLOCKS) clocks"
 
+# Earliest, mean and latest clock arrival at the registers and memories, flat and in the top alone, func mode
+# The typical corner takes the sign-off runs' typical parasitics, or the SPEF given by hand for every corner.
+CLOCK_ARRIVAL_CORNERS ?= slow typ fast
+ifdef CHECK_TOP_SPEF
+CHECK_TOP_SPEF_TYP ?= $(CHECK_TOP_SPEF)
+else
+CHECK_TOP_SPEF_TYP ?= $(CHECK_SIGNOFF_TOP)/parasitics/typ_1p20V_25C.spef
+endif
+ifdef CHECK_SLICE_SPEF
+CHECK_SLICE_SPEF_TYP ?= $(CHECK_SLICE_SPEF)
+else
+CHECK_SLICE_SPEF_TYP ?= $(CHECK_SIGNOFF_SLICE)/parasitics/typ_1p20V_25C.spef
+endif
+CLOCK_ARRIVAL_SPEF_slow := $(CHECK_TOP_SPEF_SLOW) $(CHECK_SLICE_SPEF_SLOW)
+CLOCK_ARRIVAL_SPEF_typ := $(CHECK_TOP_SPEF_TYP) $(CHECK_SLICE_SPEF_TYP)
+CLOCK_ARRIVAL_SPEF_fast := $(CHECK_TOP_SPEF_FAST) $(CHECK_SLICE_SPEF_FAST)
+CLOCK_ARRIVAL_DIR := $(CHECK_DIR)/clock_arrivals
+.PHONY: clock-arrivals
+clock-arrivals: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(foreach corner,$(CLOCK_ARRIVAL_CORNERS),$(CLOCK_ARRIVAL_SPEF_$(corner)))
+	mkdir -p $(CLOCK_ARRIVAL_DIR)
+	rm -f $(CLOCK_ARRIVAL_DIR)/*.log $(CLOCK_ARRIVAL_DIR)/summary.txt
+	@for corner in $(CLOCK_ARRIVAL_CORNERS); do \
+		case $$corner in \
+			slow) spef="$(CLOCK_ARRIVAL_SPEF_slow)" ;; \
+			typ) spef="$(CLOCK_ARRIVAL_SPEF_typ)" ;; \
+			fast) spef="$(CLOCK_ARRIVAL_SPEF_fast)" ;; \
+			*) echo "clock-arrivals: no corner $$corner"; continue ;; \
+		esac; \
+		set -- $$spef; \
+		echo "clock-arrivals: $$corner corner, top $$1, slice $$2"; \
+		CHECK_MODE=func CHECK_CORNER=$$corner CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+			CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$$1 CHECK_SLICE_SPEF=$$2 \
+			CHECK_CLOCKS=$(CHECK_CLOCKS) $(CHECK_ENV) $(ROUTER) -threads 4 -exit scripts/clock_arrivals.tcl \
+			> $(CLOCK_ARRIVAL_DIR)/$$corner.log 2>&1 || tail -5 $(CLOCK_ARRIVAL_DIR)/$$corner.log; \
+	done
+	@python3 -B scripts/clock_arrival_summary.py $(CLOCK_ARRIVAL_DIR) --corners "$(CLOCK_ARRIVAL_CORNERS)" \
+		--clocks "$(CHECK_CLOCKS)" > $(CLOCK_ARRIVAL_DIR)/summary.txt; status=$$?; cat $(CLOCK_ARRIVAL_DIR)/summary.txt; exit $$status
+
 # Every project check; each runs, and the target fails if any failed
 PROJECT_CHECKS := check-scan check-reset-x check-isolation-x check-flat-timing check-skew
 checks:
