@@ -271,6 +271,55 @@ driven by ``sg13g2_buf_4``, ``clk`` and ``ctl_clk`` by ``sg13g2_buf_8``, and
 every output to drive 10 fF. The Liberty views are written without the driving
 cells, so you time the real drivers of your netlist against them.
 
+Clock arrival
+~~~~~~~~~~~~~
+
+Your chip's clock tree must still be balanced against the block's own. The table
+gives the arrival of the rising edge at the block's clock sinks after the edge at
+its clock pin, in ``func``. Each sink counts at the middle of its early and late
+arrival, so the derates and the source latency of ``ctl_clk`` are not in it.
+Balance against the flat figures, which take the slices' registers and memories
+with the top's. The port budgets count from the mean over the top's own
+registers, which is what the block's sign-off sees. No memory is on ``ctl_clk``,
+and every ``ctl_clk`` register is in the top.
+
+.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca1)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 8,990 registers, flat
+     - 2.676 / 2.869 / 3.151
+     - 1.671 / 1.830 / 2.018
+     - 1.117 / 1.251 / 1.377
+   * - ``clk``
+     - 24 memories, flat
+     - 2.578 / 2.792 / 2.982
+     - 1.639 / 1.792 / 1.913
+     - 1.122 / 1.234 / 1.321
+   * - ``clk``
+     - 2,186 registers, top alone
+     - 2.676 / 3.041 / 3.151
+     - 1.671 / 1.954 / 2.018
+     - 1.117 / 1.339 / 1.377
+   * - ``clk``
+     - 16 memories, top alone
+     - 2.824 / 2.885 / 2.982
+     - 1.820 / 1.859 / 1.913
+     - 1.255 / 1.282 / 1.321
+   * - ``ctl_clk``
+     - 154 registers
+     - 2.895 / 2.926 / 3.015
+     - 1.802 / 1.820 / 1.872
+     - 1.214 / 1.225 / 1.254
+
+``make clock-arrivals`` gives these figures again from the final netlists and
+the sign-off parasitics of both levels.
+
 Scan
 ----
 
@@ -509,10 +558,10 @@ Open items
   4,010,000 um2. A lower band changes the die height and the tap positions under
   Outline and supplies.
 - Flat timing over the top and the slices misses one port budget by 0.016 ns
-  (``scan_out[4]`` in ``func``, run r1). Budgets count from
-  the mean clock arrival at the block's registers, and over the slices'
-  registers too that mean lies about 0.4 ns earlier than over the top's own,
-  which its sign-off uses. Outside scan shift the tester ignores ``scan_out``.
+  (``scan_out[4]`` in ``func``, run r1). Budgets count from the mean clock
+  arrival at the block's registers, and over the slices' registers too that mean
+  lies 0.17 ns earlier at the slow corner than over the top's own, which its
+  sign-off uses (run ca1). Outside scan shift the tester ignores ``scan_out``.
 - No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)
   refuses ``upf_version``, every supply and power state command, the
   ``-include_scope`` and ``-supply`` options of ``create_power_domain``, and the
