@@ -1,9 +1,10 @@
 # Power intent against the routed top
 
 # Run as: openroad -no_init -no_splash -exit scripts/check_upf.tcl, with UPF_FILE, TOP_DEF, SLICE_LEF,
-# CLAMP_LIST, PLATFORM_DIR and SRAM_DIR. Every supply port, net, instance, pin and isolation
+# SLICE_LIB, CLAMP_LIST, PLATFORM_DIR and SRAM_DIR. Every supply port, net, instance, pin and isolation
 # signal that the file names must be in the routed top, and every slice output bit in exactly one isolation
-# strategy, with the clamp value and isolation register that the clamp list gives it.
+# strategy, with the clamp value and isolation register that the clamp list gives it. Each isolation signal
+# must reach the enable input of every clamp of its strategies through the test_mode gating, and no other.
 
 source [file join [file dirname [info script]] upf_commands.tcl]
 set upf $::env(UPF_FILE)
@@ -12,7 +13,11 @@ proc fail {message} {
   lappend ::failures $message
 }
 
-# Read the views and the routed top
+# Read the slow views, for the cells' functions, and the routed top
+read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $::env(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $::env(SLICE_LIB)
 source [file join [file dirname [info script]] read_top_def.tcl]
 set block [ord::get_db_block]
 puts "check upf: $upf against [$block getName] from $::env(TOP_DEF)"
@@ -48,6 +53,45 @@ proc output_bits {inst port} {
   return $bits
 }
 
+# Pin that carries an isolation signal, the value it has while the signal is 1, and the signal's register
+# Synthesis may keep a register as a flop that holds its complement. Such a flop resets to the opposite of
+# the reset value in its name, and its output then carries the signal inverted.
+proc signal_source {signal} {
+  set nets [get_nets -quiet $signal]
+  if {[llength $nets] == 1} {
+    set drivers [get_pins -quiet -of_objects $nets -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      fail "net $signal has [llength $drivers] drivers"
+      return ""
+    }
+    return [list [lindex $drivers 0] 1 ""]
+  }
+  set cells [get_cells -quiet "${signal}\$_*"]
+  if {[llength $cells] != 1} {
+    return ""
+  }
+  set register [lindex $cells 0]
+  set outputs [get_pins -of_objects $register -filter "direction == output"]
+  if {[llength $outputs] != 1} {
+    fail "register [get_full_name $register] of $signal has [llength $outputs] outputs"
+    return ""
+  }
+  if {![regexp {\$_[A-Z]*DFF[A-Z]*_[PN]+([01])_$} [get_full_name $register] -> named_reset]} {
+    fail "register [get_full_name $register] of $signal has no reset value in its name"
+    return ""
+  }
+  set pins [lmap pin [get_pins -of_objects $register] {get_name $pin}]
+  if {"RESET_B" in $pins} {
+    set cell_reset 0
+  } elseif {"SET_B" in $pins} {
+    set cell_reset 1
+  } else {
+    fail "register [get_full_name $register] of $signal ([get_property $register ref_name]) has no reset pin"
+    return ""
+  }
+  return [list [lindex $outputs 0] [expr {$named_reset == $cell_reset}] $register]
+}
+
 # Walk the commands
 set supply_ports {}
 set supply_nets {}
@@ -56,6 +100,7 @@ set domains [dict create]
 set port_states [dict create]
 set psts [dict create]
 set isolated [dict create]
+set traces [dict create]
 set commands [upf_commands $upf]
 puts "check upf: [llength $commands] commands"
 foreach command $commands {
@@ -183,20 +228,20 @@ foreach command $commands {
 
       # Find the isolation signal, a net or else the register that synthesis named after it
       set signal [lindex [dict get $options -isolation_signal] 0]
-      # The routed database keeps the escapes of bus brackets in its names.
-      set register ""
-      if {[$block findNet [string map {[ \\[ ] \\]} $signal]] eq "NULL" && [$block findNet $signal] eq "NULL"} {
-        set prefix "$signal\$_"
-        foreach inst [$block getInsts] {
-          set inst_name [string map {\\ ""} [$inst getName]]
-          if {[string equal -length [string length $prefix] $prefix $inst_name] && [string match *DFF* $inst_name]} {
-            set register $inst_name
-            break
-          }
-        }
-        if {$register eq ""} {
-          fail "isolation $object: no net $signal and no register named after it"
-        }
+      set sense high
+      if {[dict exists $options -isolation_sense]} {
+        set sense [lindex [dict get $options -isolation_sense] 0]
+      }
+      if {$sense ni {high low}} {
+        fail "isolation $object: sense $sense is not high or low"
+      }
+      if {![dict exists $traces $signal]} {
+        dict set traces $signal [dict create source [signal_source $signal] sense $sense bits {}]
+      } elseif {[dict get $traces $signal sense] ne $sense} {
+        fail "isolation $object: $signal has sense $sense here and [dict get $traces $signal sense] elsewhere"
+      }
+      if {[dict get $traces $signal source] eq ""} {
+        fail "isolation $object: no net $signal and no register named after it"
       }
 
       # Check each element bit: an output of the domain, isolated once, as the clamp list has it
@@ -234,6 +279,7 @@ foreach command $commands {
           if {$clamp_register ne $signal} {
             fail "isolation $object: $bit is isolated by $clamp_register in the clamp list, not $signal"
           }
+          dict set traces $signal bits [linsert [dict get $traces $signal bits] end [list $bit $clamp_cell $value]]
         }
       }
     }
@@ -246,6 +292,106 @@ foreach command $commands {
     default {
       fail "command $name is not checked here"
     }
+  }
+}
+
+# Trace each isolation signal to the enable input of its clamps
+# The enable input is the clamp's input that its slice output does not drive. It must come from the signal
+# and test_mode alone, close the clamp while test_mode is 0 and the signal is at its sense, and leave every
+# clamp open while test_mode is 1.
+set test_mode [get_ports -quiet test_mode]
+if {[llength $test_mode] != 1} {
+  fail "no port test_mode"
+}
+set traced [dict create]
+dict for {signal trace} $traces {
+  lassign [dict get $trace source] source high_value register
+  if {$source eq "" || [llength $test_mode] != 1} continue
+  set active [expr {[dict get $trace sense] eq "high" ? $high_value : !$high_value}]
+
+  # Find each clamp's enable input and where it comes from
+  set enables {}
+  set elsewhere 0
+  foreach entry [dict get $trace bits] {
+    lassign $entry bit clamp_cell value
+    set cell [get_cells -quiet $clamp_cell]
+    if {[llength $cell] != 1} {
+      fail "$signal: no clamp cell $clamp_cell for $bit"
+      continue
+    }
+    set type [get_property $cell ref_name]
+    if {[string match sg13g2_and2_* $type]} {
+      set closed 0
+    } elseif {[string match sg13g2_or2_* $type]} {
+      set closed 1
+    } else {
+      fail "$signal: clamp $clamp_cell of $bit is a $type, not an and2 or or2"
+      continue
+    }
+    if {$closed != $value} {
+      fail "$signal: clamp $clamp_cell ($type) cannot hold $bit at $value"
+    }
+    set found {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set drivers [lmap driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] \
+        {get_full_name $driver}]
+      if {$bit ni $drivers} {
+        lappend found $pin
+      }
+    }
+    if {[llength $found] != 1} {
+      fail "$signal: clamp $clamp_cell has [llength $found] inputs not driven by $bit"
+      continue
+    }
+    set enable [lindex $found 0]
+    if {$register ne ""} {
+      set starts [lsort [lmap start [get_fanin -to $enable -flat -startpoints_only] {get_full_name $start}]]
+      set expected [lsort [list test_mode "[get_full_name $register]/CLK"]]
+      if {$starts ne $expected && [incr elsewhere] <= 3} {
+        fail "$signal: [get_full_name $enable] comes from [join $starts {, }], not from [join $expected { and }]"
+      }
+    }
+    lappend enables [list $enable $closed]
+    dict set traced $bit $signal
+  }
+  if {$elsewhere > 3} {
+    fail "$signal: [expr {$elsewhere - 3}] more enable inputs from elsewhere"
+  }
+
+  # Set test_mode and the signal to each value, and read every enable input
+  set wrong 0
+  set off [dict create]
+  foreach mode {0 1} {
+    set_case_analysis $mode $test_mode
+    foreach level {0 1} {
+      set_case_analysis $level $source
+      set closing [expr {$mode == 0 && $level == $active}]
+      foreach entry $enables {
+        lassign $entry enable closed
+        set expected [expr {$closing ? $closed : !$closed}]
+        set found [sta::pin_sim_logic_value $enable]
+        if {$found ne $expected} {
+          dict set off $enable 1
+          if {[incr wrong] <= 3} {
+            fail "$signal: [get_full_name $enable] is $found, not $expected, with test_mode $mode and [get_full_name $source] $level"
+          }
+        }
+      }
+      unset_case_analysis $source
+    }
+    unset_case_analysis $test_mode
+  }
+  if {$wrong > 3} {
+    fail "$signal: [expr {$wrong - 3}] more values wrong"
+  }
+  puts "check upf: $signal at [get_full_name $source], closing at $active with test_mode 0,\
+    [expr {[llength $enables] - [dict size $off]}] of [llength $enables] clamp enables as expected"
+}
+
+# Every clamp of the list is reached
+dict for {bit clamp} $clamps {
+  if {![dict exists $traced $bit]} {
+    fail "clamp [lindex $clamp 0] of $bit is reached by no isolation signal"
   }
 }
 
@@ -306,4 +452,5 @@ if {[llength $failures]} {
   puts "check upf: $upf failed [llength $failures] checks"
   exit 1
 }
-puts "check upf: $upf passed, [dict size $isolated] isolated output bits, [llength [$block getInsts]] instances on their supplies"
+puts "check upf: $upf passed, [dict size $isolated] isolated output bits, [dict size $traced] clamp enables traced,\
+  [llength [$block getInsts]] instances on their supplies"
