@@ -431,7 +431,12 @@ Each slice output enters its clamp directly: the layout never buffers the net
 ahead of a clamp, whose buffer would stand on ``VDD`` with a floating input while
 the rail is off, but it may size a clamp up to drive the wire behind it. Each
 slice has one isolation register for its 64 code clamps in the south pin strip
-and one for its other clamps in the north band. A register at 1 clamps.
+and one for its other clamps in the north band. A register at 1 clamps while
+``test_mode`` is 0. Each clamp takes its register gated with ``test_mode``
+(``clamp_south[s]`` = ``isolate_south[s]`` and not ``test_mode``, and
+``clamp_north[s]`` likewise), so every clamp is open while ``test_mode`` is 1,
+whatever the registers hold. ``pwr_req`` is then held at 1, so the card keeps
+``VDD_SW`` on.
 
 The clamp list names every one of the 372 slice output bits with its clamp. It
 is in the hand-off as ``clamp_list.csv``, with these columns:
@@ -497,7 +502,14 @@ clamps above, so no tool may insert isolation cells for them.
      - ``isolate_north[s]``
 
 Every strategy has location parent, isolation supply ``VDD`` and sense high.
-Slice inputs are driven from ``VDD`` and are not isolated. Both rails run at the
+The isolation signals are the registers, not the gated nets that the clamps
+take, because only the registers keep their names through synthesis and
+layout. ``set_isolation`` takes a single net as its signal and cannot state the
+gating with ``test_mode``, so the file states it in a comment. If your
+low-power checker compares the file with the netlist, expect each clamp's enable
+to come from its register through a gate with ``test_mode``, and expect the
+clamps to stay open in scan shift. Slice inputs are driven from ``VDD`` and are
+not isolated. Both rails run at the
 same voltage, so the file declares no level shifters. No tool here reads the
 file in full (see Open items), so read it with your own low-power checker before
 you rely on it.
@@ -570,4 +582,9 @@ Open items
   and isolation commands, but checks none of the names. The router's own UPF
   reader accepts every command and checks no name either, and the sign-off
   command does not read UPF. ``make handoff`` therefore checks that every
-  instance, port and net that the file names exists in the final netlist.
+  instance, port and net that the file names exists in the final netlist, and
+  traces each isolation signal from its register through the gate with
+  ``test_mode`` to the enable input of every clamp of its strategies. The trace
+  fails when a clamp is not reached, is reached from another register, or does
+  not close at the strategy's sense with ``test_mode`` at 0 and open with
+  ``test_mode`` at 1.

@@ -42,8 +42,16 @@ add_pst_state SLICES_OFF -pst PST_SWC -state {ON OFF GND}
 # sg13g2_or2_1 cells behind swc_clamp, and upf/clamp_list.csv names each cell.
 # These strategies describe those cells, so no tool may insert others.
 # Each slice has one isolation register at its south clamps (tg_code) and one
-# at its north clamps (every other output). A register at 1 clamps. test_mode
-# gates both registers off in swc_top, so scan never clamps a slice chain.
+# at its north clamps (every other output). A register at 1 clamps.
+# The clamps do not take the registers directly. swc_top gates each register
+# with test_mode, and the clamps take the gated nets clamp_south[s] =
+# isolate_south[s] & ~test_mode and clamp_north[s] = isolate_north[s] &
+# ~test_mode, so test_mode = 1 holds every clamp open and scan never clamps a
+# slice chain. test_mode also holds pwr_req at 1, so the card keeps VDD_SW on
+# whenever the gating opens the clamps. The registers are named as isolation signals
+# because they keep their names through synthesis and layout and the gated
+# nets do not. set_isolation takes a single net as its signal and has no
+# option for a qualifier, so the gating is stated here only.
 foreach slice {0 1 2 3} {
     set_isolation ISO_SLICE${slice}_SOUTH -domain PD_SLICE \
         -elements [list u_slice${slice}/tg_code] \
