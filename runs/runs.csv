@@ -65,3 +65,4 @@ r1b,swc_top,6_final,,,,,,,,release_rebuild.rst,the top rebuilt from synthesis wi
 t34,swc_top,6_final,,,,,,,,release_rebuild.rst,r1 with 0.5 ns more asked in repair at the slices' eight scan outputs alone; placement identical; sign-off setup -0.172 ns (hist_access_wdata to u_hist_update3) and recovery -0.162 ns (isolate_south[2]); not kept
 r1c,swc_top,signoff,0.126,0.000,0.076,,0,310090,40.6,release_rebuild.rst,whole sign-off with --record of the r1 layout under the mended slices_off constraints (commit c78a91b); SIGNOFF OPEN on the die area alone; --release before it failed on the die area and on the recorded exception count (15 to 14)
 ca1,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on the r1 netlists with the sign-off parasitics; clk mean 2.869 ns flat and 3.041 ns over the top alone at the slow corner; ctl_clk mean 2.926 ns
+u1,swc_top,handoff upf_names,,,,,,,,upf_check.rst,UPF check with the isolation signals traced through the test_mode gate on the r1 DEF; passes on the UPF and fails on swapped signals (also with the clamp list swapped alike) on a misspelt name and on a wrong sense
