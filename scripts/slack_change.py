@@ -4,7 +4,9 @@
 import argparse
 import collections
 import glob
+import json
 import os
+import re
 import sys
 
 
@@ -26,12 +28,45 @@ def read_endpoints(folder):
     return slacks
 
 
+def read_report(path):
+    """Return {item: (slack, text)} of the slack check of a sign-off report."""
+    with open(path) as stream:
+        report = json.load(stream)
+    check = report["checks"].get("slack")
+    if not check:
+        raise SystemExit(f"slack_change: {path} has no slack check")
+    items = {}
+    for item in check["items"]:
+        match = re.match(r"(-?[0-9.e+-]+) ns", item["text"])
+        if not match:
+            raise SystemExit(f"slack_change: unread slack item in {path}: {item}")
+        items[item["name"]] = (float(match.group(1)), item["text"])
+    return items
+
+
+def compare_reports(before_path, after_path, loss):
+    """Print the sign-off slack items of two reports side by side."""
+    before = read_report(before_path)
+    after = read_report(after_path)
+    print(f"{'sign-off item':42} {'before':>9} {'after':>9} {'change':>8}")
+    for name in sorted(set(before) | set(after)):
+        if name not in before or name not in after:
+            print(f"{name:42} only in {'after' if name in after else 'before'}")
+            continue
+        change = after[name][0] - before[name][0]
+        mark = "  loses" if change < -loss else ""
+        print(f"{name:42} {before[name][0]:9.4f} {after[name][0]:9.4f} {change:+8.4f}{mark}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before")
-    parser.add_argument("after")
+    parser.add_argument("before", help="folder of endpoint lists before")
+    parser.add_argument("after", help="folder of endpoint lists after")
     parser.add_argument("--loss", type=float, default=0.003, help="slack loss to name, in ns")
+    parser.add_argument("--reports", nargs=2, metavar="REPORT", help="sign-off report.json before and after")
     args = parser.parse_args()
+    if args.reports:
+        compare_reports(*args.reports, args.loss)
     before = read_endpoints(args.before)
     after = read_endpoints(args.after)
 
