@@ -84,3 +84,28 @@ CLOCK_SKEW := CHECK_MODE=func CHECK_CORNER=slow CHECK_TOP_NETLIST=$(CHECK_TOP_NE
 	CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_SLOW) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_SLOW) \
 	CHECK_CLOCKS=$(CHECK_CLOCKS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
 	$(ROUTER) -threads 4 -exit tools/checks/clock_skew.tcl
+
+# Flat slack near the margins before and after the ECO, and the sign-off slack of both
+# ECO_AFTER_SIGNOFF names the sign-off run of the final layout, whose parasitics it reads.
+ECO_AFTER_SIGNOFF ?= $(SIGNOFF_OUT)/swc_top
+ECO_CHANGE := $(TOP_ECO)/slack_change
+.PHONY: eco-slack-change
+eco-slack-change: $(CHECK_DIR)/netlist/swc_top.v
+	mkdir -p $(ECO_CHANGE)/before $(ECO_CHANGE)/after
+	for stage in before after; do \
+		if [ $$stage = before ]; then netlist=$(TOP_ECO)/start.v; top=$(TOP_ECO)/signoff_top; \
+		else netlist=$(CHECK_DIR)/netlist/swc_top.v; top=$(ECO_AFTER_SIGNOFF); fi; \
+		for corner in slow fast; do \
+			if [ $$corner = slow ]; then spef=$(SIGNOFF_SLOW_SPEF); else spef=$(SIGNOFF_FAST_SPEF); fi; \
+			for mode in $(ECO_MODES); do \
+				$(ECO_ENV) ECO_SETUP_MARGIN=0.6 ECO_HOLD_MARGIN=0.3 ECO_ENDPOINTS=$(ECO_CHANGE)/$$stage/endpoints_$${mode}_$$corner.tsv \
+				CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_CLOCKS=propagated \
+				CHECK_TOP_NETLIST=$$netlist CHECK_SLICE_NETLIST=$(TOP_ECO)/slice.v \
+				CHECK_TOP_SPEF=$$top/$$spef CHECK_SLICE_SPEF=$(TOP_ECO)/signoff_slice/$$spef \
+				$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl > $(ECO_CHANGE)/$$stage/$${mode}_$$corner.log 2>&1 || \
+				{ tail -5 $(ECO_CHANGE)/$$stage/$${mode}_$$corner.log; exit 1; }; \
+			done; \
+		done; \
+	done
+	python3 -B scripts/slack_change.py $(ECO_CHANGE)/before $(ECO_CHANGE)/after \
+		--reports $(TOP_ECO)/signoff_top/report.json $(ECO_AFTER_SIGNOFF)/report.json
