@@ -66,3 +66,7 @@ t34,swc_top,6_final,,,,,,,,release_rebuild.rst,r1 with 0.5 ns more asked in repa
 r1c,swc_top,signoff,0.126,0.000,0.076,,0,310090,40.6,release_rebuild.rst,whole sign-off with --record of the r1 layout under the mended slices_off constraints (commit c78a91b); SIGNOFF OPEN on the die area alone; --release before it failed on the die area and on the recorded exception count (15 to 14)
 ca1,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on the r1 netlists with the sign-off parasitics; clk mean 2.869 ns flat and 3.041 ns over the top alone at the slow corner; ctl_clk mean 2.926 ns
 u1,swc_top,handoff upf_names,,,,,,,,upf_check.rst,UPF check with the isolation signals traced through the test_mode gate on the r1 DEF; passes on the UPF and fails on swapped signals (also with the clamp list swapped alike) on a misspelt name and on a wrong sense
+e1,swc_top,eco,,,,,,,,top_eco.rst,timing ECO stage of finish-top on the top rebuilt at fafed27 (routed start as r1); flat scan_out[4] -0.016 ns below the 0.05 ns margin; one cell sized (rebuffer11815 inv_2 to inv_4); one net rerouted; nothing else changed
+e1p,swc_top,signoff,0.126,0.000,0.076,,,310090,,top_eco.rst,--only slack electrical frozen placement routing antenna parasitics clocks on e1's final layout; all 8 pass; only output_setup func slow changed (+0.382 to +0.538 ns)
+e1f,flat,signoff parasitics,0.126,0.000,0.043,,,,,top_eco.rst,make check-flat-timing on e1 with e1p's and r1's slice parasitics: PASS; scan_out[4] +0.139 ns; no endpoint within 0.6 ns setup or 0.3 ns hold lost over 3 ps
+g1,swc_slice,gds merge,,,,,,,,top_eco.rst,slice build tree used from a clone one folder deeper: the stock merge with the kept klayout.lyt gave a different GDS with 54 warnings; with the merge inputs stamped make final-slice merged again and gave r1's GDS byte for byte
