@@ -259,6 +259,12 @@ delay outside the block. The minimum is 0 ns on every timed port.
      - 3.0
      - 10.0
 
+Flat timing over the top and the four slices meets every budget on the sign-off
+extraction of each corner, with +0.126 ns of setup slack at the slow corner and
++0.043 ns of hold slack at the fast corner in every mode (run e1f). The layout's
+timing ECO sized one inverter for this, on the path from the isolation register
+of slice 2 to ``scan_out[4]``, which read 0.016 ns short before it.
+
 ``pwr_good``, ``rst_n`` and ``ctl_rst_n`` have no budget. Each is bounded inside
 the block from its pin to its synchronizer (7.5 ns for ``pwr_good`` and
 ``rst_n``, 15 ns for ``ctl_rst_n``) and has no hold check. ``test_mode`` and
@@ -569,11 +575,6 @@ Open items
 - The outline is 6,830.88 by 613.25 um (4,189,037 um2) against a goal of at most
   4,010,000 um2. A lower band changes the die height and the tap positions under
   Outline and supplies.
-- Flat timing over the top and the slices misses one port budget by 0.016 ns
-  (``scan_out[4]`` in ``func``, run r1). Budgets count from the mean clock
-  arrival at the block's registers, and over the slices' registers too that mean
-  lies 0.17 ns earlier at the slow corner than over the top's own, which its
-  sign-off uses (run ca1). Outside scan shift the tester ignores ``scan_out``.
 - No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)
   refuses ``upf_version``, every supply and power state command, the
   ``-include_scope`` and ``-supply`` options of ``create_power_domain``, and the
