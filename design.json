@@ -61,6 +61,7 @@
       "+test=hist",
       "+test=loop",
       "+test=bist",
+      "+test=bist_faults",
       "+test=axi",
       "+test=drain",
       "+test=power",
