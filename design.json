@@ -50,6 +50,7 @@
     "files": [
       "model/swc_model_pkg.sv",
       "tb/swc_tb_if.sv",
+      "tb/swc_fault_pkg.sv",
       "tb/swc_bench_pkg.sv",
       "tb/swc_tb.sv"
     ],

@@ -38,6 +38,7 @@
       "rtl/swc_top.v",
       "model/swc_model_pkg.sv",
       "tb/swc_tb_if.sv",
+      "tb/swc_fault_pkg.sv",
       "tb/swc_bench_pkg.sv",
       "tb/swc_tb.sv"
     ],

@@ -35,7 +35,7 @@ sdc = ["constraints/swc_top.sdc"]
 # The memory models let the bench stick one read-data bit or alias two addresses, for the memory test's fault run
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/swc_fault_pkg.sv", "tb/swc_window_memory_model.sv"]
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/swc_window_memory_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
