@@ -608,3 +608,79 @@ inputs are launched by the top's input registers at edge S-4 and cross the band.
 Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded by
 10 fF, on both levels. The 5% derates and the uncertainty of 0.225 ns for setup
 and 0.05 ns for hold apply in every mode.
+
+Verification
+------------
+
+The testbench drives the top at its ports as the tester does: samples at
+``tg_sample``, vectors from the pattern sequencer, the AXI4-Lite control port and
+the card's ``pwr_good``. It checks every output against a reference model of the
+pipeline, the histograms, the loops and the power sequencer. The slice is tested
+through the same testbench, as the four slices of the top. A run is named by its
+``+test`` argument and passes when it ends with ``BENCH PASS``. The sign-off
+command runs every run on the RTL, and on the synthesized and the final netlists
+from three random starts and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``test=workload``
+     - streaming with random gains and tracking on, over windows that every pin
+       can fail and track in, with sets spread over all 256; throughput and
+       latencies
+   * - ``test=hist``
+     - histogram forwarding (A A A, A B A, A B C A and A idle A with all pins
+       failing), random sequences over four sets, saturation at 255 and clearing
+   * - ``test=loop``
+     - loop arithmetic at known transitions, clears, and random windows, gains,
+       masks and expected states
+   * - ``test=bist``
+     - the five engines on good memories: contents 0 afterwards, refused starts,
+       the histogram engine alone with the slices off, and power lost during a
+       slice BIST
+   * - ``test=bist_faults``
+     - the engines on memories with faults (see below)
+   * - ``test=axi``
+     - every response of the control port
+   * - ``test=drain``
+     - ``RUN`` cleared mid-stream, then at once a clear, a read and a BIST start
+   * - ``test=power``
+     - power-off refused while streaming, and an unrequested fall while
+       streaming
+   * - ``test=sequencer``
+     - the power sequencer: good samples, losses, time-outs, a stale
+       ``pwr_good`` and test mode
+   * - ``test=resets``
+     - each reset alone in mid-traffic, and a core reset with the card slow to
+       drop ``pwr_good``
+
+Memory faults
+~~~~~~~~~~~~~
+
+The kit's memory models never fail, so an engine whose compare never reports a
+mismatch would pass every other run. In the testbench each memory is therefore
+simulated by a model that wraps the kit's model and, when the testbench asks,
+holds one read-data bit stuck or sends the accesses of one address to the word
+of another. Run ``test=bist_faults`` starts all five engines for each of these
+cases in turn:
+
+1. No fault.
+2. An address fault in each of the 16 memories alone. The two addresses differ
+   in one bit, which changes from memory to memory, and the faulty address lies
+   above its word in even memories and below it in odd ones.
+3. Every read-data bit of every memory stuck once, in 256 runs. Each run has one
+   stuck bit in a histogram memory and at most one in each slice, because a
+   second faulty bit in the same engine would hide a compare that never fails.
+   The stuck value alternates from bit to bit, so half the bits of each memory
+   are stuck at 0 and half at 1, and each of March C-'s read values meets a
+   fault. The first 16 runs fault every subset of the slices. The last 120 run
+   the histogram engine alone with the slices off.
+4. No fault, after the slices are powered on again.
+
+After each run ``BIST_STATUS`` must show ``DONE`` with exactly the fail bits of
+the engines that have a faulty memory (``SLICE_FAIL[s]`` for a window memory of
+slice ``s``, ``HIST_FAIL`` for a histogram memory), and ``ERROR`` must read 0,
+so that a memory fault is not taken for a power loss. With the kit's models alone
+the run fails on every one of the 272 runs with a fault (run bf1).
