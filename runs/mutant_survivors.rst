@@ -201,4 +201,6 @@ faulty memory reports it. It caught that mutant (26 of 30), took the bench check
 from 17 s to 31 s, and failed 272 checks on the kit's own models, as it must.
 Since the RTL change was not kept, the test is kept as
 ``runs/attempts/bist_fault_test.patch`` against that change and was not run
-against the design as built. Its gate-level run was not made.
+against the design as built. Its gate-level run was not made. It was later
+brought onto the design as built, with an address fault in each memory added
+(``runs/memory_fault_test.rst``).

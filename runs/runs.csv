@@ -64,3 +64,13 @@ r1,handoff,handoff,,,,,,,,release_rebuild.rst,21 files; at a6f579f sdc_slices_of
 r1b,swc_top,6_final,,,,,,,,release_rebuild.rst,the top rebuilt from synthesis with the slices_off constraints changed; final DEF netlist and GDS byte for byte as r1
 t34,swc_top,6_final,,,,,,,,release_rebuild.rst,r1 with 0.5 ns more asked in repair at the slices' eight scan outputs alone; placement identical; sign-off setup -0.172 ns (hist_access_wdata to u_hist_update3) and recovery -0.162 ns (isolate_south[2]); not kept
 r1c,swc_top,signoff,0.126,0.000,0.076,,0,310090,40.6,release_rebuild.rst,whole sign-off with --record of the r1 layout under the mended slices_off constraints (commit c78a91b); SIGNOFF OPEN on the die area alone; --release before it failed on the die area and on the recorded exception count (15 to 14)
+bf1,swc_top,bench,,,,,,,,memory_fault_test.rst,kit memory models alone (both model entries removed); test=bist_faults FAIL with 288 checks failed as it must; the nine other runs pass
+bf2,swc_top,bench,,,,,,,,memory_fault_test.rst,PASS with test=bist_faults (stuck read-data bits and address faults in all 16 memories); that run 25.0 s of 35.7 s for all ten
+bf3,swc_slice,bench,,,,,,,,memory_fault_test.rst,PASS with test=bist_faults; that run 20.5 s of 30.2 s for all ten
+bf4,swc_top,gatesim,,,,,,,,memory_fault_test.rst,r1 netlists; PASS 20 of 20 in 146 s on 4 cores; test=bist_faults 22 to 27 s synthesized and 42 to 51 s final
+bf5,swc_slice,gatesim,,,,,,,,memory_fault_test.rst,r1 netlists; PASS 20 of 20 in 257 s on 4 cores; test=bist_faults 34 to 36 s synthesized and 80 to 90 s final
+bf6,swc_top,mutants,,,,,,,,memory_fault_test.rst,with the fault run; coverage 98.8% of lines and 97.6% of branches in 47 s; mutants 26 of 30 and 19 of 20 in 374 s; survivors as mu1
+bf7,swc_top,bench,,,,,,,,memory_fault_test.rst,copy of the RTL whose engines never compare read-data bit 8; only test=bist_faults fails in its five runs with bit 8 stuck
+bf8,swc_top,mutants,,,,,,,,memory_fault_test.rst,at 9baa561 before the fault run; coverage 48 s and mutants 336 s with the result of bf6; bench 21 s on each level
+bf9,swc_top,power,,,,,,,,memory_fault_test.rst,r1 layout with the memory fault models; 49.648 mW as in r1c
+bf10,both,macros,,,,,,,,memory_fault_test.rst,r1 layouts; PASS: each memory fault model has the pins of its macro's LEF
