@@ -115,10 +115,10 @@ Time
 ----
 
 The fault run simulates 734,528 cycles of ``clk`` (its watchdog stops it at
-900,000), 2.7 times the 274,762 of the nine other runs together. Its processor time moved between
-17 s and 25 s at RTL with the load on the machine, which puts the ten runs
-together between 26 s and 36 s, near the 40 s that the sign-off command aims at
-for the bench (it notes, and does not fail, a longer bench).
+900,000), 2.7 times the 274,762 of the nine other runs together. It took 25.0 s
+of processor time in bf2 and 20.5 s in bf3, with other work on the machine, and
+all ten runs 35.7 s and 30.2 s. That is near the 40 s that the sign-off command
+aims at for the bench, which it notes and does not fail.
 
 .. list-table:: Checks that CI runs, 4 cores (runs bf2, bf3, bf6 and bf8)
    :header-rows: 1
@@ -139,11 +139,13 @@ for the bench (it notes, and does not fail, a longer bench).
      - 336 s
      - 374 s
 
-CI grows by about 1.5 minutes on 4 cores, from the 7 minutes it takes now. The
-mutants check runs the longest run last and stops at the first failing run, so
-only the mutants that no other run catches meet the fault run. At gate level the
-whole fault set runs within the check's 20 minutes a run, so the gate-level
-runs take the same set as RTL.
+These checks grow by about 1.5 minutes on 4 cores. CI runs them on 8 and took
+about 7 minutes in all before. The mutants check runs the longest run last and
+stops at a mutant's first failing run, so only the mutants that no other run
+catches meet the fault run. The gate-level check runs every run of the bench,
+each from four starts on both netlists, with 20 minutes for each. The whole
+fault set stays far within that (bf4, bf5), so the gate-level runs take the same
+set as RTL.
 
 Open
 ----
