@@ -38,6 +38,7 @@
       "rtl/swc_top.v",
       "model/swc_model_pkg.sv",
       "tb/swc_tb_if.sv",
+      "tb/swc_fault_pkg.sv",
       "tb/swc_bench_pkg.sv",
       "tb/swc_tb.sv"
     ],
@@ -50,6 +51,7 @@
       "+test=hist",
       "+test=loop",
       "+test=bist",
+      "+test=bist_faults",
       "+test=axi",
       "+test=drain",
       "+test=power",

@@ -70,3 +70,13 @@ e1,swc_top,eco,,,,,,,,top_eco.rst,timing ECO stage of finish-top on the top rebu
 e1p,swc_top,signoff,0.126,0.000,0.076,,,310090,,top_eco.rst,--only slack electrical frozen placement routing antenna parasitics clocks on e1's final layout; all 8 pass; only output_setup func slow changed (+0.382 to +0.538 ns)
 e1f,flat,signoff parasitics,0.126,0.000,0.043,,,,,top_eco.rst,make check-flat-timing on e1 with e1p's and r1's slice parasitics: PASS; scan_out[4] +0.139 ns; no endpoint within 0.6 ns setup or 0.3 ns hold lost over 3 ps
 g1,swc_slice,gds merge,,,,,,,,top_eco.rst,slice build tree used from a clone one folder deeper: the stock merge with the kept klayout.lyt gave a different GDS with 54 warnings; with the merge inputs stamped make final-slice merged again and gave r1's GDS byte for byte
+bf1,swc_top,bench,,,,,,,,memory_fault_test.rst,kit memory models alone (both model entries removed); test=bist_faults FAIL with 288 checks failed as it must; the nine other runs pass
+bf2,swc_top,bench,,,,,,,,memory_fault_test.rst,PASS with test=bist_faults (stuck read-data bits and address faults in all 16 memories); that run 25.0 s of 35.7 s for all ten
+bf3,swc_slice,bench,,,,,,,,memory_fault_test.rst,PASS with test=bist_faults; that run 20.5 s of 30.2 s for all ten
+bf4,swc_top,gatesim,,,,,,,,memory_fault_test.rst,r1 netlists; PASS 20 of 20 in 146 s on 4 cores; test=bist_faults 22 to 27 s synthesized and 42 to 51 s final
+bf5,swc_slice,gatesim,,,,,,,,memory_fault_test.rst,r1 netlists; PASS 20 of 20 in 257 s on 4 cores; test=bist_faults 34 to 36 s synthesized and 80 to 90 s final
+bf6,swc_top,mutants,,,,,,,,memory_fault_test.rst,with the fault run; coverage 98.8% of lines and 97.6% of branches in 47 s; mutants 26 of 30 and 19 of 20 in 374 s; survivors as mu1
+bf7,swc_top,bench,,,,,,,,memory_fault_test.rst,copy of the RTL whose engines never compare read-data bit 8; only test=bist_faults fails in its five runs with bit 8 stuck
+bf8,swc_top,mutants,,,,,,,,memory_fault_test.rst,at 9baa561 before the fault run; coverage 48 s and mutants 336 s with the result of bf6; bench 21 s on each level
+bf9,swc_top,power,,,,,,,,memory_fault_test.rst,r1 layout with the memory fault models; 49.648 mW as in r1c
+bf10,both,macros,,,,,,,,memory_fault_test.rst,r1 layouts; PASS: each memory fault model has the pins of its macro's LEF
