@@ -80,3 +80,8 @@ bf7,swc_top,bench,,,,,,,,memory_fault_test.rst,copy of the RTL whose engines nev
 bf8,swc_top,mutants,,,,,,,,memory_fault_test.rst,at 9baa561 before the fault run; coverage 48 s and mutants 336 s with the result of bf6; bench 21 s on each level
 bf9,swc_top,power,,,,,,,,memory_fault_test.rst,r1 layout with the memory fault models; 49.648 mW as in r1c
 bf10,both,macros,,,,,,,,memory_fault_test.rst,r1 layouts; PASS: each memory fault model has the pins of its macro's LEF
+e2,both,gds,,,,,,,,top_eco.rst,fresh clone of 50580ce with an empty home: make final-slice finish-top in 15.6 minutes; the same ECO (rebuffer11815 inv_2 to inv_4); top DEF and GDS and slice GDS byte for byte as the working tree's
+r2,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,make signoff at 8c61022 (98.7 minutes in all): SIGNOFF PASS with --record
+r2,swc_top,signoff,0.126,0.000,0.076,,0,310094,40.6,release_1_1.rst,make signoff at 8c61022: SIGNOFF OPEN on the die area alone (30 passed); extra DRC rules 4897 s of the run
+r2,flat,signoff parasitics,0.126,0.000,0.043,,,,,release_1_1.rst,make checks in make signoff: all five pass (scan shift; reset and isolation four-state runs; flat timing; skew)
+r2,handoff,handoff,,,,,,,,release_1_1.rst,make handoff in make signoff: 21 files; all 11 checks pass

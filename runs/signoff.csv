@@ -23,7 +23,7 @@ swc_top,bench_fail_latency_cycles,3
 swc_top,bench_stream_end_ns,369608
 swc_top,bench_stream_start_ns,339518
 swc_top,bench_vectors_per_cycle,1
-swc_top,cell_area_um2,310090
+swc_top,cell_area_um2,310094
 swc_top,core_area_um2,4.15714e+06
 swc_top,die_area_um2,4.18904e+06
 swc_top,excepted_endpoints,62
