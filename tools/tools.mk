@@ -294,6 +294,13 @@ eqcheck-top:
 equiv-slice: eqcheck-slice
 equiv-top: eqcheck-top
 
+# Reset proofs of the slice mutants that take a register's reset away, with Yosys and sby
+# The second call must find the two CODE_BASE changes, so a set-up that finds nothing fails it.
+.PHONY: reset-proofs
+reset-proofs:
+	python3 tools/eqcheck/reset_proof.py valid-m3-slice2 update-s3-slice2-pin4 update-s2-slice0-pin1 read-issued-unreset
+	python3 tools/eqcheck/reset_proof.py --expect differ base-unreset base-reset-value
+
 # Top from placement to GDS
 #
 # The top continues from its placed database through the clock tree, routing, fill and the GDS merge with
