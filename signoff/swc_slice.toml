@@ -12,6 +12,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the two chains stitched by place after global placement"
 
+# The slice at its own ports, for the inputs that the top never drives
+[[extra_bench]]
+top = "swc_slice_tb"
+files = ["tb/swc_fault_pkg.sv", "tb/swc_slice_tb.sv"]
+plusargs = ["+test=ports"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/swc_slice.sdc"]
