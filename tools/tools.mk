@@ -301,6 +301,16 @@ reset-proofs:
 	python3 tools/eqcheck/reset_proof.py valid-m3-slice2 update-s3-slice2-pin4 update-s2-slice0-pin1 read-issued-unreset
 	python3 tools/eqcheck/reset_proof.py --expect differ base-unreset base-reset-value
 
+# Slice port bench in the simulator, on the design and on each mutant that it must catch
+SLICE_BENCH_MUTANTS := answer-gate-slice0 setting-group-any pending-on-write window-read-on-write \
+	answer-gate-reset-inverted bist-start-any-state
+.PHONY: slice-bench slice-bench-mutants
+slice-bench:
+	bash tools/checks/slice_bench.sh
+slice-bench-mutants:
+	status=0; for name in $(SLICE_BENCH_MUTANTS); do bash tools/checks/slice_bench.sh --caught $$name || status=1; done; \
+	exit $$status
+
 # Top from placement to GDS
 #
 # The top continues from its placed database through the clock tree, routing, fill and the GDS merge with
