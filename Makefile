@@ -34,7 +34,8 @@ check-sync-resets: $(TOP_BUILD)/synth/swc_top.v
 	python3 scripts/check_sync_resets.py $< 'u_bridge.*' 'u_axi_lite.request_*'
 
 # Everything that CI runs on a landing
-ci: bench-top bench-slice coverage-top mutants-top ci-flow equiv-slice early-slice early-top check-sync-resets
+ci: bench-top bench-slice slice-bench slice-bench-mutants reset-proofs coverage-top mutants-top ci-flow equiv-slice \
+	early-slice early-top check-sync-resets
 
 test: ci
 

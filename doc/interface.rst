@@ -479,3 +479,40 @@ clamps its outputs.
      - 2, 2
      - side
      - scan chains
+
+Slice inputs and answers
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice answers every request on its register bus once, with ``reg_ready`` = 1
+for exactly one cycle. ``reg_rdata`` changes only at the edge that raises
+``reg_ready`` and holds until the next answer, whatever the other bus inputs do
+in between. It is 0 after a slice reset and carries the read data with the answer
+to a read. Its value after the answer to a write is not defined.
+
+The table gives what the slice does with each input, including those that the
+top never drives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Slice
+   * - Request held until the edge that samples ``reg_ready``
+     - one answer
+   * - ``reg_valid`` still 1 at the next edge
+     - taken as a new request, with the offset and data given then
+   * - Write to an offset from ``0x803`` to ``0xFFF`` (read-only or reserved)
+     - answered, nothing changes; the top answers these itself and never sends them
+   * - ``bist_start`` while a BIST runs, up to the edge that raises ``bist_done``
+     - ignored, so the run ends as it would and ``bist_done`` rises
+   * - ``bist_start`` with the engine idle
+     - a new run, with ``bist_done`` cleared at its start
+
+A window memory is read only for a vector and for a bus read of a window entry.
+A bus write does not read it, so the memory's output and the word registered
+beside it keep the last read.
+
+While the slice reset is held, ``clk`` must rise at least four times and
+``vec_valid`` must be 0. The top meets both: the power sequencer holds the reset
+for 16 clocked cycles and accepts no vector outside ON, and in test mode the
+slice reset is ``rst_n``, which also clears the top's vector registers.
