@@ -3,9 +3,11 @@ Mutant survivors
 
 The sign-off mutants check draws mutants from the RTL of each level and runs the
 bench on every one. The bench drives ``swc_top`` alone, so the slice's mutants
-are judged through the top as well. Both levels meet the check's bars, but
-eleven mutants survive: five at the top (run mu1) and six at the slice (run
-mu2).
+are judged through the top as well. Both levels met the check's bars, but eleven
+mutants survived: five at the top (run mu1) and six at the slice (run mu2). The
+bench then got new checks and the slice a bench of its own at its ports (runs mu5
+and mu6), and the mutants that take a register's reset away got a proof of the
+reset instead.
 
 .. list-table:: Mutants check, before and after
    :header-rows: 1
@@ -35,18 +37,46 @@ mu2).
      - 28 of 30
      - 16 of 20
      - the same six
+   * - ``swc_top``
+     - mu5, with the window memory check
+     - 26 of 30
+     - 19 of 20
+     - 9, 13, 19, 27, 106
+   * - ``swc_slice``
+     - mu6, with the slice port bench and the window memory check
+     - 30 of 30
+     - 19 of 20
+     - 100
 
-No mutant was killed, and the bench is unchanged. Runs mu3 and mu4 were made
-again on the same sources to show it. The bench check passes on both levels
-(runs b1 and b2, 17 s each).
+Runs mu3 and mu4 were made again on the same sources as mu1 and mu2 and killed
+nothing more. The slice bench of mu6 counts as an extra bench, which a release
+does not take: by the design's own bench alone, mu6 reads 28 of 30 (93.3%) and
+17 of 20 (85.0%), since that bench also catches mutant 90 through the window
+memory check. mu6 took 271 s.
+
+At the top, mu5 (372 s) keeps the five survivors of mu1, and one more mutant of
+its draw was proved equivalent by the check itself. The reset proofs below show
+that 13, 19 and 27 change nothing after a reset, but the check does not read
+them. Mutant 9 cannot be seen at the top's ports, and 106 stays with its
+reading.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 372 s
+   all pass 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+   PASS  mutants      2 of 2 items passed, 271 s
+   all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   note: survivor 100 (control): rtl/swc_slice_window.v:97: u_window.access_read_issued is never reset
 
 What each survivor changes
 --------------------------
 
 Each survivor was traced by reading the RTL from the mutated line to the ports
-of ``swc_top``. A test is only possible where the mutant reaches a port in a
-case that the specification allows, and that reading found no such case. The
-reading is given here because none of the proofs below ended in a pass.
+of ``swc_top`` and of ``swc_slice``. The outcome column gives the test that
+kills it, the proof that shows it changes nothing, or why it stays.
 
 .. list-table::
    :header-rows: 1
@@ -62,26 +92,29 @@ reading is given here because none of the proofs below ended in a pass.
      - ``rdata_q`` also loads between answers, but the top uses ``reg_rdata``
        only from the cycle of ``reg_ready``, and both designs load the same
        value for it
-     - open, proof inconclusive
+     - stays at the top: it shows only at slice 0's ``reg_rdata``, which is no
+       port of ``swc_top``. The same change in the slice is killed by the
+       slice port bench (``answer-gate-slice0``, and 96 in mu6)
    * - top
      - 13
      - ``valid_m3`` of slice 2 without reset
      - every slice reset is held with the slice clock running before release
        (16 cycles from the power sequencer, four of ``rst_n`` in test mode),
        which clears it from ``vec_valid``, 0 at that time
-     - open, proof inconclusive
+     - proved: equal at the end of every reset of 4 to 20 edges, 44 steps,
+       22 s, with ``vec_valid`` 0 during the reset
    * - top
      - 19
      - ``update_s3`` of slice 2, pin 4 without reset
      - cleared at the first clocked cycle of the slice reset, from the reset
        ``update_s2``
-     - open, proof inconclusive
+     - proved: equal at the end of every reset of 4 to 20 edges, 44 steps, 26 s
    * - top
      - 27
      - ``update_s2`` of slice 0, pin 1 without reset
      - cleared at the first clocked cycle of the slice reset, because
        ``TRACK`` and the transition flag are reset
-     - open, proof inconclusive
+     - proved: equal at the end of every reset of 4 to 20 edges, 44 steps, 24 s
    * - top
      - 106
      - ``target_select`` of the register file loads while no request is
@@ -89,53 +122,142 @@ reading is given here because none of the proofs below ended in a pass.
      - the bridge holds the address from the control edge that raises
        ``pending``, one core cycle before the request pulse, so the select
        loaded in that cycle is the right one
-     - open, proof inconclusive
+     - stays, with this reading; no proof of it has ended
    * - slice
      - 20
      - setting writes decoded from the offset's index alone, in any group
      - the top answers DECERR or SLVERR to every write to offsets ``0x804``
        to ``0xFFF`` but ``0x800`` to ``0x803``, so no such write reaches a
        slice
-     - open, proof inconclusive
+     - killed by the slice port bench (writes to ``0x803`` to ``0xFFF``)
    * - slice
      - 24
      - ``pending_q`` never set
      - a window read is issued again each cycle until the answer, so
        ``reg_ready`` stays high for several cycles, but the top drops
        ``reg_valid`` at the first and ignores the rest
-     - open, proof inconclusive
+     - killed by the slice port bench (one ``reg_ready`` cycle a request)
    * - slice
      - 90
      - window memory read enable raised with every bus write
      - the macro then writes through to its output, and the captured word is
        overwritten before any vector or bus read uses it
-     - open, proof inconclusive
+     - killed by the window memory check in the memory model, in the top's
+       bench (``test=sequencer`` in mu6) and in the slice port bench
    * - slice
      - 96
      - answer data gate enabled whenever the slice is out of reset
      - as 9, in all four slices
-     - open, proof inconclusive
+     - killed by the slice port bench (``reg_rdata`` held between answers)
    * - slice
      - 100
      - ``access_read_issued`` without reset
      - as 13: cleared by the clocked slice reset
-     - open, proof inconclusive
+     - proved: equal at the end of every reset of 4 to 20 edges, 44 steps, 21 s
    * - slice
      - 103
      - a BIST start clears done and fail in any engine state
      - the top starts a slice engine only in FREE, and ownership leaves BIST
        only after every started engine has ended
-     - open, proof inconclusive
+     - killed by the slice port bench (a start at the edge that ends a run)
 
-At the slice's own ports, mutants 20, 24, 96, 100 and 103 do show, for example
-``reg_ready`` high for several cycles (24) or ``reg_rdata`` changing between
-answers (96). They show only for inputs that the top never drives: writes to
-unmapped offsets, a request in the cycles after an answer, a start during a
-BIST, or a slice reset without a clock. The slice has no bench of its own, so
-no test can reach those inputs.
+Slice port bench
+----------------
 
-Proofs
-------
+``tb/swc_slice_tb.sv`` drives ``swc_slice`` at its own ports, as the top would
+and in the cases that the top never makes, which the interface description now
+states (*Strobe-window compare core: interface*, section *Slice inputs and
+answers*). It is the slice's extra sign-off bench (``[[extra_bench]]`` in
+``signoff/swc_slice.toml``, run ``+test=ports``), so the slice's mutants check
+runs it. A run takes about 8,800 cycles and makes about 9,800 checks:
+
+- every request gets exactly one cycle of ``reg_ready``, and ``reg_rdata``
+  changes only with it, while the idle bus inputs take random values,
+- the settings read back after writes to every offset from ``0x803`` to
+  ``0x83F`` and to 64 random offsets above,
+- 96 window entries read back, with random vectors reading the window
+  memories in about half the cycles,
+- a BIST start in the middle of a run and at the edge that ends it is ignored,
+  and ``bist_done`` rises when the run ends,
+- the BIST leaves every entry read at 0.
+
+The reset is held for four edges, the shortest allowed. The memory model of
+both sign-off configurations (``tb/swc_window_memory_model.sv``) now stops a run
+with ``$error`` when a window memory is enabled, written and read in one cycle
+outside BIST. The check is armed when the bench's first reset ends, since the
+memory pins are undefined before, in gate-level runs above all.
+
+``make slice-bench`` runs the bench in the simulator on the design (PASS, run sb1), and
+``make slice-bench-mutants`` on six mutated copies from
+``tests/cases/survivor_mutants.json``, each of which it must fail. All six
+failed: ``answer-gate-slice0`` and ``answer-gate-reset-inverted`` on the held
+read data, ``setting-group-any`` on the settings read back, ``pending-on-write``
+on a second ``reg_ready``, ``window-read-on-write`` on the memory check and
+``bist-start-any-state`` on ``bist_done``. The top's bench, run by hand in the
+simulator on ``window-read-on-write`` (``+test=axi``), also failed on the
+memory check: the simulator exited 1 on its ``$error``. ``read-issued-unreset`` passes the bench, as expected, since it
+changes nothing after the reset.
+
+Reset proofs
+------------
+
+``make reset-proofs`` (``tools/eqcheck/reset_proof.py``) checks the four
+mutants that take a register's reset away. ``mutate.py`` writes the mutated
+slice, Yosys flattens it and the design's slice, with every register and every
+window memory pin as a port, and sby checks a miter of the two under the reset
+sequence. The clock toggles at every step, and the inputs change after falling
+edges. Both designs start from the same arbitrary state, except the mutated
+register, which is free in each. The reset is held from the start for 4 to 20
+rising edges, in normal and in test mode, and the check asks that every
+register and every memory pin is equal when the reset ends, and that neither
+design enables a memory while it is held. Equal state at the end means equal
+behaviour after it, because the two designs differ only in the reset.
+
+The solver could not show the slices' two copies of identical arithmetic equal
+in time: a first run with the two designs kept apart had reached step 11 of 20
+after 17 minutes and was stopped. Every register
+outside the mutated register's fan-out cone is therefore shared between the two
+designs before the check. The cone stops at registers with an asynchronous
+reset, which hold their reset value while it is held, and the script refuses a
+design in which such a register takes another reset than ``rst_n``. The shared
+model is exact only up to the end of the reset, which is where it is checked.
+
+.. list-table:: Reset proofs (run rp1), depth 44 steps (20 clock cycles)
+   :header-rows: 1
+
+   * - Entry
+     - Expected
+     - Result
+   * - ``valid-m3-slice2`` (13), ``vec_valid`` 0 during the reset
+     - equal
+     - equal, 22 s
+   * - ``update-s3-slice2-pin4`` (19)
+     - equal
+     - equal, 26 s
+   * - ``update-s2-slice0-pin1`` (27)
+     - equal
+     - equal, 24 s
+   * - ``read-issued-unreset`` (100)
+     - equal
+     - equal, 21 s
+   * - ``base-unreset``, CODE_BASE of slice 1 without reset
+     - differ
+     - differ, 9 s
+   * - ``base-reset-value``, CODE_BASE of slice 1 reset to ``0x81``
+     - differ
+     - differ, 10 s
+   * - ``valid-m3-slice2`` with ``vec_valid`` free (``--free-inputs``)
+     - differ
+     - differ, 5 s
+
+The last row shows that mutant 13 needs ``vec_valid`` at 0 during the reset.
+The top gives that: the power sequencer accepts vectors only in ON and holds
+the slice reset outside it, and in test mode the slice reset is ``rst_n``, which
+clears the top's vector input registers at once. This was read from the RTL,
+and no test checks it.
+
+Equivalence proofs of the whole design
+--------------------------------------
 
 ``mutant_proof.sh`` in ``tools/`` applies one mutant from
 ``tests/cases/survivor_mutants.json`` to a copy of the RTL. Only the instance
@@ -177,13 +299,24 @@ budget did not help.
 Open
 ----
 
-- All eleven survivors stay open. None is killed, and none is proved
-  equivalent. The reading above is no proof.
-- The proof set-up itself fails to show the one real change in its table
-  within 180 s. It cannot yet find a difference that needs the power-on
-  sequence.
+- Top 9 stays a survivor at the top. Its change shows only at slice 0's
+  ``reg_rdata``, which the top's bench cannot see, since a bench may not reach
+  inside the design. The slice port bench checks the same behaviour at the
+  slice's ports.
+- Top 106 stays, with its reading. No proof of it has ended, and the reset
+  proof does not apply, since the change is not a lost reset.
+- The reset proofs cover resets of 4 to 20 clocked edges. A longer reset in test
+  mode is not covered by the check, although every mutated register there is
+  cleared from reset registers at the first edge.
+- The top's ``vec_valid`` at 0 during a slice reset, which the proof of 13
+  takes, was read from the RTL and is not checked by a test or a proof.
+- The slice port bench runs in the mutants and coverage checks and in
+  ``make slice-bench``, but not in the sign-off bench check, which runs only the
+  design's own bench. A release does not count it.
+- The window memory check was run at RTL only. No gate-level run was made with
+  it armed.
 - Mutant numbers follow the RTL. The table in ``tests/cases`` names each
-  mutant by its kind and edit, so a changed RTL stops the script where an edit
+  mutant by its kind and edit, so a changed RTL stops the scripts where an edit
   no longer matches.
 
 A memory fault test

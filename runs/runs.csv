@@ -80,3 +80,7 @@ bf7,swc_top,bench,,,,,,,,memory_fault_test.rst,copy of the RTL whose engines nev
 bf8,swc_top,mutants,,,,,,,,memory_fault_test.rst,at 9baa561 before the fault run; coverage 48 s and mutants 336 s with the result of bf6; bench 21 s on each level
 bf9,swc_top,power,,,,,,,,memory_fault_test.rst,r1 layout with the memory fault models; 49.648 mW as in r1c
 bf10,both,macros,,,,,,,,memory_fault_test.rst,r1 layouts; PASS: each memory fault model has the pins of its macro's LEF
+mu5,swc_top,mutants,,,,,,,,mutant_survivors.rst,with the window memory check in the memory model; 26 of 30 caught and 19 of 20 in control in 372 s; survivors 9 13 19 27 106 as mu1
+mu6,swc_slice,mutants,,,,,,,,mutant_survivors.rst,with the slice port bench and the window memory check; 30 of 30 caught and 19 of 20 in control in 271 s; survivor 100; 28 of 30 and 17 of 20 by the design's own bench alone
+rp1,swc_slice,reset proof,,,,,,,,mutant_survivors.rst,Yosys and sby; mutants 13 19 27 and 100 equal at the end of every reset of 4 to 20 edges in 21 to 26 s each; CODE_BASE without reset and reset to 0x81 differ as they must
+sb1,swc_slice,bench,,,,,,,,mutant_survivors.rst,slice port bench in the simulator; PASS on the design and fails on each of six mutated copies
