@@ -201,7 +201,7 @@ changes nothing after the reset.
 Reset proofs
 ------------
 
-``make reset-proofs`` (``tools/eqcheck/reset_proof.py``) checks the four
+``make reset-proofs``, with its script in ``tools/``, checks the four
 mutants that take a register's reset away. ``mutate.py`` writes the mutated
 slice, Yosys flattens it and the design's slice, with every register and every
 window memory pin as a port, and sby checks a miter of the two under the reset
