@@ -85,3 +85,7 @@ r2,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,make signoff at 
 r2,swc_top,signoff,0.126,0.000,0.076,,0,310094,40.6,release_1_1.rst,make signoff at 8c61022: SIGNOFF OPEN on the die area alone (30 passed); extra DRC rules 4897 s of the run
 r2,flat,signoff parasitics,0.126,0.000,0.043,,,,,release_1_1.rst,make checks in make signoff: all five pass (scan shift; reset and isolation four-state runs; flat timing; skew)
 r2,handoff,handoff,,,,,,,,release_1_1.rst,make handoff in make signoff: 21 files; all 11 checks pass
+mu5,swc_top,mutants,,,,,,,,mutant_survivors.rst,with the window memory check in the memory model; 26 of 30 caught and 19 of 20 in control in 372 s; survivors 9 13 19 27 106 as mu1
+mu6,swc_slice,mutants,,,,,,,,mutant_survivors.rst,with the slice port bench and the window memory check; 30 of 30 caught and 19 of 20 in control in 271 s; survivor 100; 28 of 30 and 17 of 20 by the design's own bench alone
+rp1,swc_slice,reset proof,,,,,,,,mutant_survivors.rst,Yosys and sby; mutants 13 19 27 and 100 equal at the end of every reset of 4 to 20 edges in 21 to 26 s each; CODE_BASE without reset and reset to 0x81 differ as they must
+sb1,swc_slice,bench,,,,,,,,mutant_survivors.rst,slice port bench in the simulator; PASS on the design and fails on each of six mutated copies
