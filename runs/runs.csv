@@ -89,3 +89,6 @@ mu5,swc_top,mutants,,,,,,,,mutant_survivors.rst,with the window memory check in 
 mu6,swc_slice,mutants,,,,,,,,mutant_survivors.rst,with the slice port bench and the window memory check; 30 of 30 caught and 19 of 20 in control in 271 s; survivor 100; 28 of 30 and 17 of 20 by the design's own bench alone
 rp1,swc_slice,reset proof,,,,,,,,mutant_survivors.rst,Yosys and sby; mutants 13 19 27 and 100 equal at the end of every reset of 4 to 20 edges in 21 to 26 s each; CODE_BASE without reset and reset to 0x81 differ as they must
 sb1,swc_slice,bench,,,,,,,,mutant_survivors.rst,slice port bench in the simulator; PASS on the design and fails on each of six mutated copies
+wc1,swc_top,gatesim,,,,,,,,release_1_1.rst,top gatesim with the window memory check armed after 64 edges of the rail on (f80b3a4): 20 of 20 pass; the check armed at the end of the core reset had failed every run at gate level
+r3,swc_top,signoff,,,,,,,,release_1_1.rst,--only bench coverage mutants gatesim --record at f80b3a4: 4 pass; mutants 26 of 30 and 19 of 20 (survivors 9 13 19 27 106); figures unchanged
+r3,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,whole with --record at f80b3a4: SIGNOFF PASS (29 passed); survivor 100 only; figures unchanged
