@@ -88,3 +88,37 @@ r3 was run again on that commit:
 
 Release runs (rr1, rr2)
 -----------------------
+
+Both levels then ran the sign-off command with ``--release``, which allows
+nothing open and compares the main figures with ``runs/signoff.csv``. The slice
+ran at commit ``f80b3a4`` and the top at ``7ce4a3c``, which added only records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+   * - rr1
+     - ``swc_slice``
+     - SIGNOFF PASS, 30 checks passed, record 20 of 20, in 358 s
+       (``runs/signoff_release_swc_slice.txt``)
+   * - rr2
+     - ``swc_top``
+     - SIGNOFF FAIL on the die area goal alone, 31 checks passed, record 21 of
+       21, in 752 s (``runs/signoff_release_swc_top.txt``)
+
+The top's release fails where its whole run is open, since a release allows no
+pending row:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2: 4.189e+06 (at most 4.01e+06) [open: 4,189,037 um2 ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL swc_top (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
+
+In both release runs the DRC check ran without the kit's extra rules ("the kit's
+extra rules were not run: this is a release of over 10,000 cells"), which is why
+the top's release took 13 minutes against the 82 of its whole run in r2. The top's
+release found the slice's passing release report (rr1) for the slice GDS.

@@ -92,3 +92,5 @@ sb1,swc_slice,bench,,,,,,,,mutant_survivors.rst,slice port bench in the simulato
 wc1,swc_top,gatesim,,,,,,,,release_1_1.rst,top gatesim with the window memory check armed after 64 edges of the rail on (f80b3a4): 20 of 20 pass; the check armed at the end of the core reset had failed every run at gate level
 r3,swc_top,signoff,,,,,,,,release_1_1.rst,--only bench coverage mutants gatesim --record at f80b3a4: 4 pass; mutants 26 of 30 and 19 of 20 (survivors 9 13 19 27 106); figures unchanged
 r3,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,whole with --record at f80b3a4: SIGNOFF PASS (29 passed); survivor 100 only; figures unchanged
+rr1,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,--release at f80b3a4: SIGNOFF PASS (30 passed; record 20 of 20) in 358 s
+rr2,swc_top,signoff,0.126,0.000,0.076,,0,310094,40.6,release_1_1.rst,--release at 7ce4a3c: SIGNOFF FAIL on the die area goal alone (31 passed; record 21 of 21) in 752 s; extra DRC rules not run in a release of over 10000 cells
