@@ -609,6 +609,15 @@ Every input is taken as driven by ``sg13g2_buf_4`` and every output as loaded by
 10 fF, on both levels. The 5% derates and the uncertainty of 0.225 ns for setup
 and 0.05 ns for hold apply in every mode.
 
+Each level meets its budgets at its own sign-off, but over both levels together
+the mean clock arrival lies earlier, because the slices' registers join it. Flat
+timing of the top with the four slices, on the sign-off extraction of each
+corner, is therefore the last timing step of the layout. The routed top gets a
+timing ECO that takes every flat endpoint below 0.05 ns of setup slack, sizes
+cells on its path in place, and routes only their nets again. A change may cost
+the top's own worst slack no more than 1 ps, and no endpoint that it speeds up
+may lose more hold slack than it has at the fast corner above 0.02 ns.
+
 Verification
 ------------
 
