@@ -84,7 +84,8 @@ r3 was run again on that commit:
      - whole, ``--record``
      - SIGNOFF PASS, 29 passed; mutants 30 of 30 and 19 of 20 with the port
        bench (survivor 100), 93.3% and 85.0% by the design's own bench alone;
-       the figures did not change
+       mutant 90 is still caught by ``test=sequencer`` with the check armed
+       later; the figures did not change
 
 Release runs (rr1, rr2)
 -----------------------
