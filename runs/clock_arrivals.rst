@@ -80,3 +80,7 @@ that corner.
 Note that with ``CHECK_CLOCKS=ideal`` the sessions still gave arrivals of 2.2 to
 3.0 ns at the slow corner instead of zero. That was not looked into, since the
 target refuses ideal clocks.
+
+Run ca2 made the same measurement on the final layouts of release 1.1 (run r2's
+top, whose ECO changed one data-path inverter and no clock cell, and r3's slice
+sign-off parasitics), and every figure of the table above came out the same.

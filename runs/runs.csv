@@ -94,3 +94,4 @@ r3,swc_top,signoff,,,,,,,,release_1_1.rst,--only bench coverage mutants gatesim 
 r3,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,whole with --record at f80b3a4: SIGNOFF PASS (29 passed); survivor 100 only; figures unchanged
 rr1,swc_slice,signoff,0.880,0.000,0.066,,0,,53.9,release_1_1.rst,--release at f80b3a4: SIGNOFF PASS (30 passed; record 20 of 20) in 358 s
 rr2,swc_top,signoff,0.126,0.000,0.076,,0,310094,40.6,release_1_1.rst,--release at 7ce4a3c: SIGNOFF FAIL on the die area goal alone (31 passed; record 21 of 21) in 752 s; extra DRC rules not run in a release of over 10000 cells
+ca2,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on r2's final netlists with the sign-off parasitics of r2 (top) and r3 (slice): every figure equal to ca1's
