@@ -46,7 +46,7 @@ proc write_fanout {out instances} {
 
 # Write the endpoints whose slack lies below the margin, the worst path of each
 proc write_endpoints {out check delay margin} {
-  set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 1000 \
+  set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
   foreach end $ends {
     set path [$end path]
