@@ -127,8 +127,11 @@ Flat timing over both levels on the sign-off extraction of each corner:
      - +5.251
      - +0.043
 
-``scan_out[4]`` itself reads +0.139 ns flat. Of the 270 setup and 1,221 hold
-endpoints that lie within 0.6 and 0.3 ns of zero, none lost more than 3 ps.
+``scan_out[4]`` itself reads +0.139 ns flat. Of the 270 setup and 13,993 hold
+endpoints (``func``) that lie within 0.6 and 0.3 ns of zero, none lost more than
+3 ps. A first comparison listed only 1,221 of the hold endpoints, because the
+endpoint list stopped at 1,000 paths a group; the full list, on r2's sign-off
+parasitics, gave the same result.
 
 GDS merge inputs
 ----------------
