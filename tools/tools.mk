@@ -373,7 +373,7 @@ $(TOP_ECO)/start.stamp: $(TOP_ECO)/inputs.sha256
 # Flat endpoints below the margins, every mode at the slow corner, then the fast corner with the hold
 # slack of every endpoint that the slow paths' cells reach
 $(TOP_ECO)/endpoints.stamp: $(TOP_ECO)/start.stamp
-	rm -f $(TOP_ECO)/endpoints_*.tsv
+	rm -f $(TOP_ECO)/endpoints_*.tsv $(TOP_ECO)/watch.txt
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then spef=$(SIGNOFF_SLOW_SPEF); else spef=$(SIGNOFF_FAST_SPEF); fi; \
 		for mode in $(ECO_MODES); do \
