@@ -258,6 +258,9 @@ foreach instance [$block getInsts] {
 # Place and route the changed cells
 set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res]]
 puts "top_eco: follow_edits $result"
+if {[dict get $result violations] > 0 || [dict get $result overflow] > 0} {
+  error "top_eco: the changed nets route with [dict get $result violations] violations and [dict get $result overflow] overflow"
+}
 global_route -end_incremental
 foreach instance $locked {
   $instance setPlacementStatus PLACED
