@@ -347,6 +347,12 @@ ECO_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_VIEW_DIR=$(SL
 SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST_SPEF := parasitics/fast_1p32V_m40C.spef
 
+# One flat endpoint session, in the shell's $mode and $corner with that corner's $spef
+# The caller gives the margins, ECO_ENDPOINTS, CHECK_TOP_NETLIST and CHECK_TOP_SPEF ahead of it.
+ECO_SESSION = PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_CLOCKS=propagated \
+	CHECK_SLICE_NETLIST=$(TOP_ECO)/slice.v CHECK_SLICE_SPEF=$(TOP_ECO)/signoff_slice/$$spef \
+	$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl
+
 $(TOP_ECO)/inputs.sha256: FORCE
 	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb \
 		$(SLICE_BUILD)/final/swc_slice.def $(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib \
@@ -377,11 +383,10 @@ $(TOP_ECO)/endpoints.stamp: $(TOP_ECO)/start.stamp
 	for corner in slow fast; do \
 		if [ $$corner = slow ]; then spef=$(SIGNOFF_SLOW_SPEF); else spef=$(SIGNOFF_FAST_SPEF); fi; \
 		for mode in $(ECO_MODES); do \
-			$(ECO_ENV) ECO_ENDPOINTS=$(TOP_ECO)/endpoints_$${mode}_$$corner.tsv ECO_WATCH=$(TOP_ECO)/watch.txt \
-			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_CLOCKS=propagated \
-			CHECK_TOP_NETLIST=$(TOP_ECO)/start.v CHECK_SLICE_NETLIST=$(TOP_ECO)/slice.v \
-			CHECK_TOP_SPEF=$(TOP_ECO)/signoff_top/$$spef CHECK_SLICE_SPEF=$(TOP_ECO)/signoff_slice/$$spef \
-			$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl > $(TOP_ECO)/endpoints_$${mode}_$$corner.log 2>&1 || \
+			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+			ECO_ENDPOINTS=$(TOP_ECO)/endpoints_$${mode}_$$corner.tsv ECO_WATCH=$(TOP_ECO)/watch.txt \
+			CHECK_TOP_NETLIST=$(TOP_ECO)/start.v CHECK_TOP_SPEF=$(TOP_ECO)/signoff_top/$$spef \
+			$(ECO_SESSION) > $(TOP_ECO)/endpoints_$${mode}_$$corner.log 2>&1 || \
 			{ tail -5 $(TOP_ECO)/endpoints_$${mode}_$$corner.log; exit 1; }; \
 			grep '^ECO_ENDPOINTS' $(TOP_ECO)/endpoints_$${mode}_$$corner.log; \
 		done; \

@@ -98,11 +98,9 @@ eco-slack-change: $(CHECK_DIR)/netlist/swc_top.v
 		for corner in slow fast; do \
 			if [ $$corner = slow ]; then spef=$(SIGNOFF_SLOW_SPEF); else spef=$(SIGNOFF_FAST_SPEF); fi; \
 			for mode in $(ECO_MODES); do \
-				$(ECO_ENV) ECO_SETUP_MARGIN=0.6 ECO_HOLD_MARGIN=0.3 ECO_ENDPOINTS=$(ECO_CHANGE)/$$stage/endpoints_$${mode}_$$corner.tsv \
-				CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_CLOCKS=propagated \
-				CHECK_TOP_NETLIST=$$netlist CHECK_SLICE_NETLIST=$(TOP_ECO)/slice.v \
-				CHECK_TOP_SPEF=$$top/$$spef CHECK_SLICE_SPEF=$(TOP_ECO)/signoff_slice/$$spef \
-				$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl > $(ECO_CHANGE)/$$stage/$${mode}_$$corner.log 2>&1 || \
+				ECO_SETUP_MARGIN=0.6 ECO_HOLD_MARGIN=0.3 ECO_ENDPOINTS=$(ECO_CHANGE)/$$stage/endpoints_$${mode}_$$corner.tsv \
+				CHECK_TOP_NETLIST=$$netlist CHECK_TOP_SPEF=$$top/$$spef \
+				$(ECO_SESSION) > $(ECO_CHANGE)/$$stage/$${mode}_$$corner.log 2>&1 || \
 				{ tail -5 $(ECO_CHANGE)/$$stage/$${mode}_$$corner.log; exit 1; }; \
 			done; \
 		done; \
