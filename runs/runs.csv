@@ -97,3 +97,4 @@ rr2,swc_top,signoff,0.126,0.000,0.076,,0,310094,40.6,release_1_1.rst,--release a
 ca2,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on r2's final netlists with the sign-off parasitics of r2 (top) and r3 (slice): every figure equal to ca1's
 e1c,flat,signoff parasitics,0.126,0.000,0.043,,,,,top_eco.rst,make eco-slack-change on r2 with every endpoint listed (the first list stopped at 1000 paths a group): 270 setup and 13993 hold endpoints in func within the margins; none lost over 3 ps
 e3,swc_top,eco,,,,,,,,top_eco.rst,finish-top again after the ECO scripts' mends (full endpoint lists; no stale watch list; routing violations judged; one session command): same sized cell; top DEF and GDS byte for byte as r2's; eco-slack-change unchanged
+e3c,swc_top,eco compare,,,,,,,,top_eco.rst,scripts/eco_compare.py on a copy of the final DEF with rebuffer12186 moved one site: FAIL on the unplanned change; exit 1

@@ -65,6 +65,10 @@ The stage
 The stage is redone when the content of its inputs changes: the routed start,
 the slice's final layout and views, the constraints and its scripts.
 
+The comparison was seen to fail once (run e3c): with one unsized repeater of the
+path moved by one site in a copy of the final DEF, it printed ``eco_compare:
+FAIL instance rebuffer12186 changed unplanned`` and exited 1.
+
 Result
 ------
 
