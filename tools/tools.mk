@@ -32,8 +32,16 @@ ROUTER_VARS_swc_slice := DETAILED_ROUTE_ARGS='-bridge_antennas -verbose 1 -drc_r
 ROUTER_VARS_swc_top := POST_DETAIL_ROUTE_TCL=$(HOOKS)/top_post_route.tcl
 
 # Write a checksum list of some files, replaced only when their content changes
-# Stages then start again after a real change, and not after a checkout or a touched file.
+# Stages then start again after a real change, and not after a checkout or a touched file. Paths are
+# written from the checkout's root, so a clone elsewhere keeps the stages that it built.
 define content_stamp
+	mkdir -p $(@D)
+	{ sha256sum $(2); echo '$(1)'; } | sed 's|$(CURDIR)/||g' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The GDS merge reads its LEFs by paths relative to its own folders, so their full paths are kept
+define folder_stamp
 	mkdir -p $(@D)
 	{ sha256sum $(2); echo '$(1)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -121,9 +129,9 @@ SLICE_OBJECTS := $(SLICE_BUILD)/objects/ihp-sg13g2/swc_slice/base
 TOP_OBJECTS := $(TOP_BUILD)/objects/ihp-sg13g2/swc_top/base
 MERGE_LEFS := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
 $(SLICE_BUILD)/merge_inputs.sha256: FORCE
-	$(call content_stamp,$(SLICE_RESULTS) $(SLICE_OBJECTS),$(MERGE_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+	$(call folder_stamp,$(SLICE_RESULTS) $(SLICE_OBJECTS),$(MERGE_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 $(TOP_BUILD)/merge_inputs.sha256: FORCE
-	$(call content_stamp,$(TOP_RESULTS) $(TOP_OBJECTS),$(MERGE_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	$(call folder_stamp,$(TOP_RESULTS) $(TOP_OBJECTS),$(MERGE_LEFS) $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
 		$(SLICE_VIEWS)/swc_slice.lef $(SLICE_BUILD)/final/swc_slice.gds)
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/merge_inputs.sha256
 	rm -f $(SLICE_OBJECTS)/klayout.lyt
