@@ -304,6 +304,34 @@ state is BIST, and ``DONE`` rises when every started engine has ended.
 Bits of ``ERROR`` are set by the events in the specification (section *Power*)
 and cleared by writing 1. An event on the same edge as the clear wins.
 
+Revision 2
+~~~~~~~~~~
+
+The tables above describe revision 1. Revision 2 is made from revision 1's routed
+layout by a change of the wiring alone, and differs from it in two registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 1
+     - Revision 2
+   * - ``ID``
+     - reads ``0x53574301``
+     - reads ``0x53574302``
+   * - ``ERROR`` bit 4
+     - reads 0, writes are ignored
+     - ``BIST_FAIL``, W1C, reset 0
+
+``BIST_FAIL`` is set on the ``clk`` edge after which ``BIST_STATUS.DONE`` reads 1
+for the first time after a ``START``, when any bit of ``SLICE_FAIL`` or ``HIST_FAIL``
+reads 1 at that edge. The fail bits do not change on that edge, so they read the
+same before and after it. A test that ends with every engine passed leaves
+``BIST_FAIL`` as it was. ``BIST_FAIL`` is cleared by writing 1 to bit 4 of ``ERROR``,
+and an event on the same edge as the clear wins, as for the other bits. It is 0
+after the core reset (``rst_n``) and, like the other ``ERROR`` bits, is not changed
+by a slice reset or by the power sequence.
+
 Slice registers
 ---------------
 
