@@ -329,8 +329,7 @@ reads 1 at that edge. The fail bits do not change on that edge, so they read the
 same before and after it. A test that ends with every engine passed leaves
 ``BIST_FAIL`` as it was. ``BIST_FAIL`` is cleared by writing 1 to bit 4 of ``ERROR``,
 and an event on the same edge as the clear wins, as for the other bits. It is 0
-after the core reset (``rst_n``) and, like the other ``ERROR`` bits, is not changed
-by a slice reset or by the power sequence.
+after the core reset (``rst_n``), and a slice reset does not change it.
 
 Slice registers
 ---------------
