@@ -293,3 +293,31 @@ checks:
 	done; \
 	test $$status -eq 0 && echo "checks: PASS" || echo "checks: FAIL"; \
 	exit $$status
+
+# ----------------------------------------------------------------------------------------------------------
+# Revision 2 sources
+#
+# Revision 2 is a change to the routed revision 1, so the RTL and bench stay as they are and the change
+# stands as patches in eco/rev2. eco-src copies the sources into ECO_SRC, applies the patches there in
+# order, and writes a design description whose paths lead to the copy. ECO_PATCHES=eco/rev2/bench.patch
+# alone gives the new bench on the revision 1 RTL, which its new tests must fail.
+ECO_DIR := build/eco/rev2
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/rev2/*.patch))
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv model/*.sv tests/cases/*) design.json designs/swc_slice.json
+.PHONY: eco-src
+$(ECO_DIR)/src.sha256: FORCE
+	$(call content_stamp,$(ECO_PATCHES),$(ECO_SOURCES) $(ECO_PATCHES))
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "eco-src: applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	for design in design.json designs/swc_slice.json; do \
+		jq --arg root $(ECO_SRC)/ '(.files, .bench.files) |= map($$root + .) | .model = $$root + .model' \
+			$(ECO_SRC)/$$design > $(ECO_DIR)/$$(basename $$design); \
+	done
+eco-src: $(ECO_DIR)/design.json
