@@ -1,0 +1,349 @@
+# Functional ECO on the routed top with spare cells
+
+set micron 1000.0
+
+# Read the routed base at the slow corner, with its constraints, for the router's timing
+set ::env(VIEW_CORNER) slow
+set ::env(LEVEL) swc_top
+source flow/scripts/read_corner.tcl
+read_db $::env(ECO_BASE_ODB)
+set ::SIGNOFF_MODE func
+set ::clock_tree_built 1
+read_sdc constraints/swc_top.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/lef_via_resistance.tcl
+set block [ord::get_db_block]
+
+# Keep every cell's type, place and orientation, to compare after the edits
+proc cell_states {} {
+  set states [dict create]
+  foreach instance [$::block getInsts] {
+    dict set states [$instance getName] [list [[$instance getMaster] getName] {*}[$instance getLocation] \
+      [$instance getOrient]]
+  }
+  return $states
+}
+set start_cells [cell_states]
+
+# Read the patch's cells and where its ports meet the base
+set patch_cells {}
+set stream [open $::env(ECO_PATCH_CELLS)]
+foreach line [split [string trim [read $stream]] "\n"] {
+  set fields [split $line "\t"]
+  set pins [dict create]
+  foreach pin [lrange $fields 2 end] {
+    regexp {^([^=]+)=(.*)$} $pin -> name net
+    dict set pins $name $net
+  }
+  lappend patch_cells [list [lindex $fields 0] [lindex $fields 1] $pins]
+}
+close $stream
+set connections [dict create]
+set stream [open $::env(ECO_CONNECTIONS)]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] port kind object
+  dict set connections $port [list $kind $object]
+}
+close $stream
+puts "func_eco: [llength $patch_cells] patch cells, [dict size $connections] connections"
+
+# Write a name as the database keeps it, with its brackets escaped
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# Find a register's flip-flop by the name that synthesis gave it
+proc register_flop {register} {
+  set found {}
+  set prefix "[database_name $register]\$"
+  foreach instance [$::block getInsts] {
+    set name [$instance getName]
+    if {[string first $prefix $name] == 0 && [[$instance getMaster] isSequential]} {
+      lappend found $instance
+    }
+  }
+  if {[llength $found] != 1} {
+    error "func_eco: register $register has [llength $found] flip-flops"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_of {instance pin} {
+  set iterm [$instance findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "func_eco: [$instance getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+proc net_of {instance pin} {
+  set net [[pin_of $instance $pin] getNet]
+  if {$net eq "NULL"} {
+    error "func_eco: [$instance getName]/$pin is not connected"
+  }
+  return $net
+}
+
+# Net that a port's own input buffer drives
+proc port_buffer_net {port} {
+  set bterm [$::block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "func_eco: no port $port"
+  }
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "func_eco: port $port does not drive exactly one buffer"
+  }
+  set buffer [[lindex $loads 0] getInst]
+  return [net_of $buffer X]
+}
+
+# Free spares of each type: every output open
+set spares [dict create]
+foreach instance [$block getInsts] {
+  if {![string match spare_* [$instance getName]]} {
+    continue
+  }
+  set used 0
+  foreach iterm [$instance getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    dict lappend spares [[$instance getMaster] getName] $instance
+  }
+}
+dict for {master list} $spares {
+  puts "func_eco: [llength $list] free spares of $master"
+}
+
+proc center {instance} {
+  set box [$instance getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nearest free spare of a type to a point, taken off the free list
+proc take_spare {master point} {
+  if {![dict exists $::spares $master] || [llength [dict get $::spares $master]] == 0} {
+    error "func_eco: no free spare of $master is left"
+  }
+  lassign $point x y
+  set best ""
+  foreach instance [dict get $::spares $master] {
+    lassign [center $instance] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $instance
+      set best_distance $distance
+    }
+  }
+  dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $best]
+  return $best
+}
+
+# Resolve each port of the patch to a net of the base, or to a pin that the patch drives
+set port_nets [dict create]
+set driven_pins [dict create]
+set anchors [dict create]
+set flop_register ""
+dict for {port entry} $connections {
+  lassign $entry kind object
+  switch $kind {
+    q {
+      set flop [register_flop $object]
+      dict set port_nets $port [net_of $flop Q]
+      dict set anchors $port [center $flop]
+    }
+    pin {
+      lassign [split $object /] name pin
+      set instance [$block findInst $name]
+      if {$instance eq "NULL"} {
+        error "func_eco: no instance $name"
+      }
+      dict set port_nets $port [net_of $instance $pin]
+    }
+    port {
+      dict set port_nets $port [port_buffer_net $object]
+    }
+    old_d {
+      set flop [register_flop $object]
+      dict set port_nets $port [net_of $flop D]
+      dict set anchors $port [center $flop]
+    }
+    new_d {
+      set flop [register_flop $object]
+      dict set driven_pins $port [pin_of $flop D]
+      dict set anchors $port [center $flop]
+    }
+    spare_q - spare_d {
+      set flop_register $object
+    }
+    spare_reset {
+      set like_flop [register_flop $object]
+      set flop_reset [net_of $like_flop RESET_B]
+      set flop_anchor [center $like_flop]
+    }
+    default {
+      error "func_eco: unknown connection kind $kind for $port"
+    }
+  }
+}
+
+# Take the flip-flop nearest the register that it joins, then each gate nearest its known neighbours
+set flop_master sg13g2_sdfrbpq_1
+set flop [take_spare $flop_master $flop_anchor]
+set assigned [dict create]
+set placed [dict create]
+foreach entry $patch_cells {
+  lassign $entry name master pins
+  set points {}
+  dict for {pin net} $pins {
+    if {[dict exists $anchors $net]} {
+      lappend points [dict get $anchors $net]
+    } elseif {[dict exists $placed $net]} {
+      lappend points {*}[dict get $placed $net]
+    } elseif {$net in {bist_fail bist_fail_next}} {
+      lappend points [center $flop]
+    }
+  }
+  if {[llength $points] == 0} {
+    set points [list $flop_anchor]
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  set spare [take_spare $master $point]
+  dict set assigned $name $spare
+  dict for {pin net} $pins {
+    dict lappend placed $net [center $spare]
+  }
+}
+
+# Open the router's edit session ahead of the edits
+source flow/scripts/top_fastroute.tcl
+follow_edits
+
+# Make the patch's own nets, and the register's output net under the register's name
+set patch_nets [dict create]
+proc patch_net {name} {
+  if {[dict exists $::port_nets $name]} {
+    return [dict get $::port_nets $name]
+  }
+  if {![dict exists $::patch_nets $name]} {
+    set net [odb::dbNet_create $::block "eco_rev2_[string trim [string map {[ _ ] _} $name] _]"]
+    if {$net eq "NULL"} {
+      error "func_eco: cannot make net for $name"
+    }
+    dict set ::patch_nets $name $net
+  }
+  return [dict get $::patch_nets $name]
+}
+set flop_q [odb::dbNet_create $block [database_name $flop_register]]
+if {$flop_q eq "NULL"} {
+  error "func_eco: a net $flop_register is already there"
+}
+dict set port_nets bist_fail $flop_q
+set touched [dict create]
+
+proc reconnect {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    dict set ::touched [$old getName] 1
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] 1
+}
+
+# Wire each spare as its patch cell
+set used {}
+foreach entry $patch_cells {
+  lassign $entry name master pins
+  set spare [dict get $assigned $name]
+  dict for {pin net} $pins {
+    reconnect [pin_of $spare $pin] [patch_net $net]
+  }
+  lappend used [list [$spare getName] $master $name {*}[center $spare]]
+}
+
+# Wire the flip-flop: data from the patch, reset as its neighbour, output under the register's name
+reconnect [pin_of $flop D] [patch_net bist_fail_next]
+reconnect [pin_of $flop RESET_B] $flop_reset
+reconnect [pin_of $flop Q] $flop_q
+lappend used [list [$flop getName] $flop_master $flop_register {*}[center $flop]]
+
+# Move the changed registers' data pins onto the patch's outputs
+dict for {port iterm} $driven_pins {
+  reconnect $iterm [patch_net $port]
+}
+
+# Hold every cell, fill included, where it stands, and route the changed nets
+set held {}
+foreach instance [$block getInsts] {
+  if {[$instance getPlacementStatus] in {PLACED FIRM}} {
+    lappend held [list $instance [$instance getPlacementStatus]]
+    $instance setPlacementStatus LOCKED
+  }
+}
+set result [follow_edits -detailed -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res]]
+puts "func_eco: follow_edits $result"
+# Global overflow on the few changed nets is left to the detailed router; its violations stop the stage.
+if {[dict get $result violations] > 0} {
+  error "func_eco: the changed nets route with [dict get $result violations] violations"
+}
+global_route -end_incremental
+foreach entry $held {
+  lassign $entry instance status
+  $instance setPlacementStatus $status
+}
+
+# Stop on any cell added, removed, moved, turned or resized
+set end_cells [cell_states]
+set changes {}
+dict for {name state} $start_cells {
+  if {![dict exists $end_cells $name]} {
+    lappend changes "$name removed"
+  } elseif {[dict get $end_cells $name] ne $state} {
+    lappend changes "$name changed from $state to [dict get $end_cells $name]"
+  }
+}
+dict for {name state} $end_cells {
+  if {![dict exists $start_cells $name]} {
+    lappend changes "$name added"
+  }
+}
+if {[llength $changes] > 0} {
+  error "func_eco: cells changed: [join [lrange $changes 0 19] {; }]"
+}
+check_placement -verbose
+set faults [check_wiring]
+if {$faults > 0} {
+  error "func_eco: $faults wiring faults after the ECO"
+}
+
+# List the spares used and the rerouted nets, and write the design
+write_db $::env(ECO_OUT_ODB)
+set report [open $::env(ECO_REPORT) w]
+foreach entry $used {
+  lassign $entry spare master role x y
+  puts $report [format "spare\t%s\t%s\t%s\t%.2f\t%.2f" $spare $master $role [expr {$x / $micron}] [expr {$y / $micron}]]
+  puts [format "func_eco: spare %s (%s) at %.2f %.2f is %s" $spare $master [expr {$x / $micron}] [expr {$y / $micron}] $role]
+}
+foreach net [lsort [dict keys $touched]] {
+  puts $report "net\t$net"
+  puts "func_eco: net $net rerouted"
+}
+close $report
+puts "func_eco: wrote $::env(ECO_OUT_ODB) with [llength $used] spares used and [dict size $touched] nets rerouted"
