@@ -304,7 +304,7 @@ checks:
 ECO_DIR := build/eco/rev2
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES ?= $(sort $(wildcard eco/rev2/*.patch))
-ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv model/*.sv tests/cases/*) design.json designs/swc_slice.json
+ECO_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv model/*.sv tests/cases/* constraints/*.sdc) design.json designs/swc_slice.json
 .PHONY: eco-src
 $(ECO_DIR)/src.sha256: FORCE
 	$(call content_stamp,$(ECO_PATCHES),$(ECO_SOURCES) $(ECO_PATCHES))
@@ -321,3 +321,4 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 			$(ECO_SRC)/$$design > $(ECO_DIR)/$$(basename $$design); \
 	done
 eco-src: $(ECO_DIR)/design.json
+include tools/eco/eco.mk

@@ -45,16 +45,25 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start")
     parser.add_argument("final")
-    parser.add_argument("--changes", required=True, help="the ECO's list of sized instances")
+    kind = parser.add_mutually_exclusive_group(required=True)
+    kind.add_argument("--changes", help="the timing ECO's list of sized instances")
+    kind.add_argument("--metal-only", help="the functional ECO's list of spares used and nets it connected")
     args = parser.parse_args()
 
-    # Read the planned changes
+    # Read the planned changes: sizes, or the nets that a metal-only change connects
     planned = {}
-    with open(args.changes) as stream:
+    connected = set()
+    with open(args.changes or args.metal_only) as stream:
         for line in stream:
-            fields = line.split()
-            if fields and fields[0] == "size":
+            fields = line.rstrip("\n").split("\t")
+            if args.changes and fields[0].split() and fields[0].split()[0] == "size":
+                fields = line.split()
                 planned[fields[1]] = (fields[2], fields[3])
+            elif args.metal_only and fields[0] == "net":
+                connected.add(fields[1])
+    if args.metal_only and not connected:
+        print(f"eco_compare: FAIL no connected nets listed in {args.metal_only}")
+        return 1
 
     start_components, start_nets = read_def(args.start)
     final_components, final_nets = read_def(args.final)
@@ -70,7 +79,7 @@ def main():
         if before == after:
             continue
         masters = [entry[0] for entry in (before, after) if entry]
-        if all(fillers.match(master) for master in masters):
+        if args.changes and all(fillers.match(master) for master in masters):
             filler_changes += 1
             continue
         if name in escaped and before and after and before[1] == after[1] and \
@@ -84,7 +93,8 @@ def main():
     for name in missing:
         print(f"eco_compare: FAIL planned size of {name} not in the final layout")
         failures += 1
-    print(f"eco_compare: {filler_changes} filler cells removed or added around the sized cells")
+    if args.changes:
+        print(f"eco_compare: {filler_changes} filler cells removed or added around the sized cells")
 
     # Report every net whose connections or wiring changed
     touched = set()
@@ -97,15 +107,26 @@ def main():
         after = final_nets.get(name)
         if before == after:
             continue
-        if before is None or after is None or before[1] != after[1]:
+        if (before is None or after is None or before[1] != after[1]) and name not in connected:
             print(f"eco_compare: FAIL net {name} connections changed")
             failures += 1
             continue
         rerouted.append(name)
-        mark = "" if name in touched else " (no sized cell on it)"
+        if args.changes:
+            mark = "" if name in touched else " (no sized cell on it)"
+        else:
+            mark = "" if name in connected else " (not connected by the ECO)"
         print(f"eco_compare: rerouted net {name}{mark}")
-    untouched = [name for name in rerouted if name not in touched]
-    print(f"eco_compare: {len(rerouted)} nets rerouted, {len(untouched)} of them without a sized cell")
+    if args.changes:
+        untouched = [name for name in rerouted if name not in touched]
+        print(f"eco_compare: {len(rerouted)} nets rerouted, {len(untouched)} of them without a sized cell")
+    else:
+        untouched = [name for name in rerouted if name not in connected]
+        missing_nets = sorted(connected - set(rerouted))
+        for name in missing_nets:
+            print(f"eco_compare: FAIL net {name}, which the ECO connected, is unchanged in the final layout")
+            failures += 1
+        print(f"eco_compare: {len(rerouted)} nets rerouted, {len(untouched)} of them not connected by the ECO")
     if failures:
         print(f"eco_compare: FAIL, {failures} unplanned changes")
         return 1

@@ -1,0 +1,53 @@
+// Revision 2 logic for spare cells
+module swc_rev2_patch (
+    input  wire       execute,
+    input  wire       execute_write,
+    input  wire       target_top,
+    input  wire       strobe_error,
+    input  wire [2:0] top_index,
+    input  wire [1:0] access_state,
+    input  wire [1:0] owner,
+    input  wire [3:0] slice_running,
+    input  wire       hist_running,
+    input  wire [3:0] slice_fail,
+    input  wire       hist_fail,
+    input  wire       wdata_bit4,
+    input  wire       test_mode,
+    input  wire       rst_n,
+    input  wire       reset_sync2,
+    input  wire       bist_fail,
+    input  wire       rdata0_old,
+    input  wire       rdata1_old,
+    input  wire       rdata4_old,
+    output wire       bist_fail_next,
+    output wire       rdata0_new,
+    output wire       rdata1_new,
+    output wire       rdata4_new
+);
+
+    wire write_error;
+    wire bist_done_set;
+    wire bist_fail_event;
+    wire read_top;
+    wire read_id;
+    wire read_error;
+    wire rst_n_sync;
+
+    // Set BIST_FAIL at the edge that sets DONE, clear it by writing 1
+    assign write_error = execute & execute_write & target_top & ~strobe_error & (top_index == 3'd4);
+    assign bist_done_set = (owner == 2'd3) & ~(|slice_running) & ~hist_running;
+    assign bist_fail_event = bist_done_set & ((|slice_fail) | hist_fail);
+    assign bist_fail_next = bist_fail_event | (bist_fail & ~(write_error & wdata_bit4));
+
+    // Read the new ID and ERROR bit 4 where revision 1 reads its top registers
+    // Revision 1's ID bit 0 is 1, so its read data there already carries the
+    // read data's synchronous reset. ERROR bit 4 takes that reset again.
+    assign read_top = target_top & ~execute_write & (access_state[0] == access_state[1]);
+    assign read_id = read_top & (top_index == 3'd0);
+    assign read_error = read_top & (top_index == 3'd4);
+    assign rst_n_sync = test_mode ? rst_n : reset_sync2;
+    assign rdata0_new = rdata0_old & ~read_id;
+    assign rdata1_new = rdata1_old | (read_id & rdata0_old);
+    assign rdata4_new = rdata4_old | (read_error & bist_fail & rst_n_sync);
+
+endmodule
