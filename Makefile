@@ -321,3 +321,14 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 			$(ECO_SRC)/$$design > $(ECO_DIR)/$$(basename $$design); \
 	done
 eco-src: $(ECO_DIR)/design.json
+
+# Top outline with narrower, taller slices, estimated from the routed top and slice
+BAND_ESTIMATE_WIDTHS ?= 1440,1445,1450,1455,1460,1465
+BAND_ESTIMATE_ROWS ?= 20,21
+.PHONY: band-estimate
+band-estimate:
+	python3 scripts/band_outline_estimate.py --top-def $(TOP_RESULTS)/6_final.def \
+		--slice-def $(SLICE_RESULTS)/6_final.def --lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
+		--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+		--lef $(SLICE_VIEWS)/swc_slice.lef --top-config flow/swc_top/config.mk --limits signoff/swc_top.limits.toml \
+		--widths $(BAND_ESTIMATE_WIDTHS) --band-rows $(BAND_ESTIMATE_ROWS)
