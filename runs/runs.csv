@@ -98,3 +98,4 @@ ca2,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on r2's fi
 e1c,flat,signoff parasitics,0.126,0.000,0.043,,,,,top_eco.rst,make eco-slack-change on r2 with every endpoint listed (the first list stopped at 1000 paths a group): 270 setup and 13993 hold endpoints in func within the margins; none lost over 3 ps
 e3,swc_top,eco,,,,,,,,top_eco.rst,finish-top again after the ECO scripts' mends (full endpoint lists; no stale watch list; routing violations judged; one session command): same sized cell; top DEF and GDS byte for byte as r2's; eco-slack-change unchanged
 e3c,swc_top,eco compare,,,,,,,,top_eco.rst,scripts/eco_compare.py on a copy of the final DEF with rebuffer12186 moved one site: FAIL on the unplanned change; exit 1
+be1,swc_top,outline estimate,,,,,,,,top_band_attempts.rst,make band-estimate on the routed top and slice of r2: slices 1440 to 1465 um wide meet the die area goal with a 20-row band (with 21 rows at 1440 and 1450.08 um only); band logic at 59.6 to 65.6% density against 44.9%

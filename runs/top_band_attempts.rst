@@ -211,3 +211,210 @@ the area under each inner memory. Two causes remain that no attempt reached: the
 memories' pins span their whole width on the south edge, so every memory's data
 nets run along the band under it, and the band is the only way east-west past a
 memory, since over it only TopMetal1 runs north-south.
+
+Narrower, taller slices (estimate be1)
+--------------------------------------
+
+The die area goal can also be approached with the band as it is, by making the
+slices narrower and taller at the same area: the top loses four times the change
+in slice width and gains one change in slice height. Run be1 estimates such
+outlines, for slices 1,440 to 1,465 um wide and bands of 20 and 21 rows, from the
+routed top and slice of run r2 (release 1.1). No layout of them was built. The
+command, in a checkout whose build folder holds r2's layouts, is::
+
+   make band-estimate
+
+It runs ``scripts/band_outline_estimate.py`` on the final DEF of both levels, the
+LEF of the cells, both memories and the slice abstract, the top's layout settings
+and its sign-off limits.
+
+The band is measured from the slices' north edge to the histogram memories'
+south edge, and the histogram row from there to the core's top. Every standard
+cell above the slices is sorted into the band or the histogram-row gaps by its
+centre. Logic cells, buffers, antenna diodes and ties are counted and fill cells
+are not. The layout holds no tap cells. The area left to the band's logic is the
+core above the slices less the histogram memories and their 4 um halos, and the
+density is the counted cell area over it. For each width, rounded to whole sites,
+the slice gets the fewest whole rows that keep its core at 633,226 um2 or more
+with its present margins (2.40 and 3.78 um). The top's outline then follows from
+the formula in its layout settings, with the histogram memories centred on the
+slice quarters as the macro script places them. The cell area is held at r2's.
+Before it estimates, the script rebuilds r2's die, core top, memory places and
+band area with the same model, and it stops if any of them differs. It was seen
+to stop on a copy of the settings with a 19-row band.
+
+.. list-table:: Run r2, as measured
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Band
+     - 396.90 to 471.61 um (74.71 um), 17 of its rows across the whole die
+   * - Histogram row
+     - 471.61 to 608.58 um, eight memories of 702.83 by 136.97 um
+   * - Histogram-row gaps, halo to halo
+     - 74.72 um at the west end, 129.17 um within a slice, 159.41 um between
+       slices and 74.61 um at the east end, 1,144.24 um in all
+   * - Cells in the band
+     - 13,994 cells, 226,482 um2 (fill 62,529 cells, 221,088 um2)
+   * - Cells in the histogram-row gaps
+     - 2,963 cells, 62,671 um2 (fill 25,951 cells, 92,460 um2)
+   * - Area left to the band's logic
+     - 644,315 um2, of which 156,727 um2 in the gaps
+   * - Density
+     - 44.9% (289,154 um2), against a placement density of 0.55
+   * - Slice
+     - 1,680 by 385.56 um, core 1,675.20 by 378.00 um
+   * - Window memories
+     - 784.48 by 118.78 um with 10 um halos, side by side along the north edge
+       at x = 2.40 and 892.80 um
+   * - North pins
+     - 89, the clock pin among them, from x = 794.78 to 885.22 um, between the
+       window memories and under the 129.17 um gap between the slice's two
+       histogram memories
+
+The counted cells of the whole top come to 310,094 um2, the cell area that the
+top's sign-off read in run rr2. The core ends on its last whole row at 608.58 um,
+0.89 um below the 609.47 um that the formula gives, so the memories stand that
+much lower and the band is 74.71 um high, not 75.6 um. Its bottom row runs along
+the slices' edge and is removed, and the two rows under the memory halos are cut
+at every memory, so 17 of the 20 rows run across the whole die.
+
+.. list-table:: Outlines with narrower slices (run be1)
+   :header-rows: 1
+
+   * - Slice width (um)
+     - Band rows
+     - Slice height (um)
+     - Die (um)
+     - Die area (um2) and margin to 4,010,000
+     - Logic area (um2)
+     - Density
+   * - 1,680.00 (r2)
+     - 20
+     - 385.56
+     - 6,830.88 x 613.25
+     - 4,189,037 (+179,037)
+     - 644,315
+     - 44.9%
+   * - 1,440.00
+     - 20
+     - 449.82
+     - 5,870.88 x 677.51
+     - 3,977,580 (-32,420)
+     - 441,102
+     - 65.6%
+   * - 1,440.00
+     - 21
+     - 449.82
+     - 5,870.88 x 681.29
+     - 3,999,772 (-10,228)
+     - 463,294
+     - 62.4%
+   * - 1,444.80
+     - 20
+     - 449.82
+     - 5,890.08 x 677.51
+     - 3,990,588 (-19,412)
+     - 445,166
+     - 65.0%
+   * - 1,444.80
+     - 21
+     - 449.82
+     - 5,890.08 x 681.29
+     - 4,012,853 (+2,853)
+     - 467,431
+     - 61.9%
+   * - 1,450.08
+     - 20
+     - 446.04
+     - 5,911.20 x 673.73
+     - 3,982,553 (-27,447)
+     - 449,637
+     - 64.3%
+   * - 1,450.08
+     - 21
+     - 446.04
+     - 5,911.20 x 677.51
+     - 4,004,897 (-5,103)
+     - 471,982
+     - 61.3%
+   * - 1,454.88
+     - 20
+     - 446.04
+     - 5,930.40 x 673.73
+     - 3,995,488 (-14,512)
+     - 453,701
+     - 63.7%
+   * - 1,454.88
+     - 21
+     - 446.04
+     - 5,930.40 x 677.51
+     - 4,017,905 (+7,905)
+     - 476,118
+     - 60.7%
+   * - 1,460.16
+     - 20
+     - 446.04
+     - 5,951.52 x 673.73
+     - 4,009,718 (-282)
+     - 458,172
+     - 63.1%
+   * - 1,460.16
+     - 21
+     - 446.04
+     - 5,951.52 x 677.51
+     - 4,032,214 (+22,214)
+     - 480,669
+     - 60.2%
+   * - 1,464.96
+     - 20
+     - 442.26
+     - 5,970.72 x 669.95
+     - 4,000,084 (-9,916)
+     - 462,236
+     - 62.6%
+   * - 1,464.96
+     - 21
+     - 442.26
+     - 5,970.72 x 673.73
+     - 4,022,653 (+12,653)
+     - 484,806
+     - 59.6%
+
+Every width meets the goal with a 20-row band, 1,460.16 um only by 282 um2. With
+21 rows only 1,440 and 1,450.08 um meet it, since the slice loses a row at
+1,450.08 um, and with 22 rows no width does (4,021,964 um2 at 1,440 um, from
+``make band-estimate BAND_ESTIMATE_ROWS=22``).
+
+At 1,440 um the histogram memories stand at x = 18.72, 738.72, 1,488.96,
+2,208.96, 2,959.20, 3,679.20, 4,429.44 and 5,149.44 um. The gaps between their
+halos shrink to 14.72 um at each end, 9.17 um within a slice and 39.41 um between
+slices, 184.24 um in all (25,235 um2), and at 1,465 um they total 284.08 um
+(38,910 um2). Both are less than the 62,671 um2 of cells in the gaps today, so
+most of those cells would move into the band as well. Among them are repair and
+hold buffers, parts of the histogram update and vector pipeline, the port
+buffers, the AXI block and the sequencer.
+
+Side by side, the window memories need 1,608.96 um with their halos, more than
+any of these slice cores (1,435.20 to 1,460.16 um), so they must be stacked,
+which takes 277.56 um of a core 434.70 to 442.26 um high. A stack covers the
+slice's centre whether it stands at the west or the east end. The north pins,
+90.44 um wide, fit beside it, but that part of the north edge lies under the
+slice's two histogram memories, whose halos are only 9.17 um (at 1,440 um) to
+21.65 um (at 1,464.96 um) apart, over the stack. The longest stretch of north
+edge clear of both kinds of memory is 2.24 um at 1,440 um and 8.48 um at
+1,464.96 um. The north pins would therefore sit under a histogram memory, where
+the band is most crowded today.
+
+The narrower outline meets the goal only if the band routes in 20 rows, or 21 at
+two widths. It would do so on a die 860 to 960 um narrower, with 441,102 to
+484,806 um2 left to the band's logic in place of 644,315 um2, at 59.6% to 65.6%
+density against 44.9% today and above the placement density of 0.55, and with
+every slice's north pins added under a histogram memory. Twenty rows only just
+routed at r2's width and density, so this outline is not taken to a layout.
+
+No floorplan, placement or routing of these outlines was run. The cell area of a
+narrower die was taken as r2's and not estimated on its own, and the slice with
+stacked window memories was not laid out. In such a stack the upper memory's
+pins, on its south edge, face the lower memory across their 20 um of halos.
