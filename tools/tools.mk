@@ -14,6 +14,7 @@ SLICE_BUILD := $(abspath $(FLOW_BUILD)/swc_slice)
 TOP_BUILD := $(abspath $(FLOW_BUILD)/swc_top)
 SLICE_RESULTS := $(SLICE_BUILD)/results/ihp-sg13g2/swc_slice/base
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/swc_top/base
+TOP_REV2_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/swc_top/rev2
 SLICE_VIEWS := $(SLICE_BUILD)/views
 ROUTER := /usr/local/bin/laypnr
 
@@ -454,6 +455,8 @@ image-top-routed: | $(SLICE_VIEWS)/swc_slice.lef
 # session, like the slice's. The flow's own extraction of the routed top is kept beside them as one
 # nominal set, while the hand-off takes each corner's parasitics from the sign-off runs.
 
+# The hand-off is of revision 2, the routed top after its functional ECO.
+HANDOFF_TOP_RESULTS ?= $(TOP_REV2_RESULTS)
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_VIEW_CORNERS := slow typ fast
 TOP_HANDOFF_VIEWS := $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/swc_top_$(corner).lib) $(TOP_VIEWS)/swc_top.lef
@@ -461,16 +464,16 @@ TOP_VIEW_FILES := $(TOP_HANDOFF_VIEWS) $(TOP_VIEWS)/swc_top.spef
 
 .PHONY: views-top
 
-$(TOP_VIEWS)/swc_top_slow.lib: $(TOP_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/read_corner.tcl \
+$(TOP_VIEWS)/swc_top_slow.lib: $(HANDOFF_TOP_RESULTS)/6_final.odb flow/scripts/write_views.tcl flow/scripts/read_corner.tcl \
 		constraints/swc_top.sdc
 	mkdir -p $(TOP_VIEWS)
 	for corner in $(TOP_VIEW_CORNERS); do \
-		LEVEL=swc_top VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) LEVEL_RESULTS=$(TOP_RESULTS) \
+		LEVEL=swc_top VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS) LEVEL_RESULTS=$(HANDOFF_TOP_RESULTS) \
 		SLICE_VIEW_DIR=$(SLICE_VIEWS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
 		$(ROUTER) -exit flow/scripts/write_views.tcl > $(TOP_VIEWS)/swc_top_$$corner.log 2>&1 || \
 		{ tail -20 $(TOP_VIEWS)/swc_top_$$corner.log; rm -f $@; exit 1; }; \
 	done
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/swc_top.spef
+	cp $(HANDOFF_TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/swc_top.spef
 	@for view in $(TOP_VIEW_FILES); do \
 		test -s $$view || { echo "views-top: $$view was not written"; rm -f $@; exit 1; }; \
 	done

@@ -9,7 +9,8 @@ else
 CHECK_ODB_NAME := 6_final.odb
 endif
 CHECK_SLICE_ODB := $(SLICE_RESULTS)/$(CHECK_ODB_NAME)
-CHECK_TOP_ODB := $(TOP_RESULTS)/$(CHECK_ODB_NAME)
+CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
+CHECK_TOP_ODB := $(CHECK_TOP_RESULTS)/$(CHECK_ODB_NAME)
 
 # Write each level's netlist from its database, without fill, decap and tap cells
 $(CHECK_DIR)/netlist/swc_slice.v: $(CHECK_SLICE_ODB) tools/checks/write_netlist.tcl

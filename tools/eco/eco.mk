@@ -9,7 +9,6 @@ ECO_SYNTH := $(abspath $(ECO_DIR)/synth)
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_BASE_ODB ?= $(TOP_RESULTS)/6_final.odb
 ECO_BASE_DEF ?= $(TOP_RESULTS)/6_final.def
-TOP_REV2_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/swc_top/rev2
 TOP_REV2_OBJECTS := $(TOP_BUILD)/objects/ihp-sg13g2/swc_top/rev2
 ECO_SPARE_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2
 ECO_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
