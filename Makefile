@@ -51,14 +51,15 @@ clean:
 
 HANDOFF_DIR := build/handoff
 HANDOFF_WORK := build/handoff_work
-HANDOFF_GDS := $(TOP_RESULTS)/6_final.gds
-HANDOFF_DEF := $(TOP_RESULTS)/6_final.def
-HANDOFF_DB := $(TOP_RESULTS)/6_final.odb
-HANDOFF_SYNTH := $(TOP_BUILD)/synth/swc_top.v
+HANDOFF_GDS := $(HANDOFF_TOP_RESULTS)/6_final.gds
+HANDOFF_DEF := $(HANDOFF_TOP_RESULTS)/6_final.def
+HANDOFF_DB := $(HANDOFF_TOP_RESULTS)/6_final.odb
+HANDOFF_SYNTH := $(ECO_SYNTH)/swc_top.v
 HANDOFF_SLICE_DEF := $(SLICE_RESULTS)/6_final.def
 HANDOFF_MODES := func slices_off scan_shift
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
-HANDOFF_SIGNOFF := $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_swc_slice := $(SIGNOFF_OUT)/swc_slice
+HANDOFF_SIGNOFF_swc_top := $(SIGNOFF_OUT)/swc_top-rev2
 STA ?= sta
 HANDOFF_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_LIB=$(SLICE_VIEWS)/swc_slice_slow.lib \
 	SLICE_LEF=$(SLICE_VIEWS)/swc_slice.lef TOP_NETLIST=$(HANDOFF_DIR)/swc_top.v
@@ -83,10 +84,10 @@ upf-read: $(HANDOFF_DEF)
 
 handoff:
 	@status=0; \
-	test -s $(HANDOFF_DB) || { echo "handoff: no routed top $(HANDOFF_DB) (make finish-top)"; status=1; }; \
-	test -s $(HANDOFF_GDS) || { echo "handoff: no merged GDS $(HANDOFF_GDS) (make finish-top)"; status=1; }; \
-	test -s $(HANDOFF_DEF) || { echo "handoff: no final DEF $(HANDOFF_DEF) (make finish-top)"; status=1; }; \
-	test -s $(HANDOFF_SYNTH) || { echo "handoff: no synthesized top $(HANDOFF_SYNTH) (make synth-top)"; status=1; }; \
+	test -s $(HANDOFF_DB) || { echo "handoff: no routed top $(HANDOFF_DB) (make eco-top)"; status=1; }; \
+	test -s $(HANDOFF_GDS) || { echo "handoff: no merged GDS $(HANDOFF_GDS) (make eco-top)"; status=1; }; \
+	test -s $(HANDOFF_DEF) || { echo "handoff: no final DEF $(HANDOFF_DEF) (make eco-top)"; status=1; }; \
+	test -s $(HANDOFF_SYNTH) || { echo "handoff: no synthesized top $(HANDOFF_SYNTH) (make eco-top)"; status=1; }; \
 	test -s $(HANDOFF_SLICE_DEF) || { echo "handoff: no final slice DEF $(HANDOFF_SLICE_DEF) (make route-slice)"; status=1; }; \
 	for view in swc_slice_slow.lib swc_slice.lef; do \
 		test -s $(SLICE_VIEWS)/$$view || { echo "handoff: no slice view $(SLICE_VIEWS)/$$view (make views-slice)"; status=1; }; \
@@ -94,24 +95,23 @@ handoff:
 	test -s constraints/swc_top.sdc || { echo "handoff: no constraints/swc_top.sdc"; status=1; }; \
 	test -s upf/swc_top.upf || { echo "handoff: no upf/swc_top.upf"; status=1; }; \
 	test -s upf/clamp_list.csv || { echo "handoff: no upf/clamp_list.csv (make clamp-list)"; status=1; }; \
-	for level in swc_slice swc_top; do \
+	for run in $(HANDOFF_SIGNOFF_swc_slice) $(HANDOFF_SIGNOFF_swc_top); do \
 		for corner in $(HANDOFF_CORNERS); do \
-			spef=$(HANDOFF_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef; \
+			spef=$$run/parasitics/$${corner#*:}.spef; \
 			test -s $$spef || { echo "handoff: no sign-off parasitics $$spef (make signoff)"; status=1; }; \
 		done; \
-		test -s $(HANDOFF_SIGNOFF)/$$level/report.json || \
-			{ echo "handoff: no sign-off report $(HANDOFF_SIGNOFF)/$$level/report.json (make signoff)"; status=1; }; \
+		test -s $$run/report.json || { echo "handoff: no sign-off report $$run/report.json (make signoff)"; status=1; }; \
 	done; \
 	exit $$status
 
 # The sign-off parasitics must be of the layouts handed off, so each run's DEF checksum is compared
 	@status=0; \
-	for pair in swc_slice:$(HANDOFF_SLICE_DEF):$(FLOW_BUILD)/swc_slice/final/swc_slice.def \
-			swc_top:$(HANDOFF_DEF):$(FLOW_BUILD)/swc_top/results/ihp-sg13g2/swc_top/base/6_final.def; do \
-		level=$${pair%%:*}; def=$$(echo $$pair | cut -d: -f2); key=$${pair##*:}; \
-		signed=$$(jq -r --arg key $$key '.inputs[$$key] // empty' $(HANDOFF_SIGNOFF)/$$level/report.json); \
+	for entry in $(HANDOFF_SIGNOFF_swc_slice):$(HANDOFF_SLICE_DEF):$(FLOW_BUILD)/swc_slice/final/swc_slice.def \
+			$(HANDOFF_SIGNOFF_swc_top):$(HANDOFF_DEF):$(FLOW_BUILD)/swc_top/results/ihp-sg13g2/swc_top/rev2/6_final.def; do \
+		run=$${entry%%:*}; def=$$(echo $$entry | cut -d: -f2); key=$${entry##*:}; \
+		signed=$$(jq -r --arg key $$key '.inputs[$$key] // empty' $$run/report.json); \
 		test "$$signed" = "$$(sha256sum $$def | cut -d' ' -f1)" || \
-			{ echo "handoff: $(HANDOFF_SIGNOFF)/$$level was run on another layout than $$def (make signoff)"; status=1; }; \
+			{ echo "handoff: $$run was run on another layout than $$def (make signoff)"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -131,7 +131,8 @@ handoff:
 	cp $(TOP_HANDOFF_VIEWS) $(HANDOFF_DIR)/
 	for level in swc_slice swc_top; do \
 		for corner in $(HANDOFF_CORNERS); do \
-			cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$${corner#*:}.spef $(HANDOFF_DIR)/$${level}_$${corner%%:*}.spef; \
+			run=$(HANDOFF_SIGNOFF_swc_slice); test $$level = swc_top && run=$(HANDOFF_SIGNOFF_swc_top); \
+			cp $$run/parasitics/$${corner#*:}.spef $(HANDOFF_DIR)/$${level}_$${corner%%:*}.spef; \
 		done; \
 	done
 	cp upf/swc_top.upf $(HANDOFF_DIR)/
@@ -173,7 +174,8 @@ handoff:
 		CLAMP_LIST=$(HANDOFF_DIR)/clamp_list.csv $(OPENROAD) -no_init -no_splash -exit scripts/check_upf.tcl
 
 # Describe the folder, list it with its checksums, and fail if a check did
-	python3 -B scripts/handoff_readme.py $(HANDOFF_DIR) $(HANDOFF_WORK)/checks.txt $(HANDOFF_SIGNOFF)
+	python3 -B scripts/handoff_readme.py $(HANDOFF_DIR) $(HANDOFF_WORK)/checks.txt $(HANDOFF_SIGNOFF_swc_slice) \
+		$(HANDOFF_SIGNOFF_swc_top)
 	cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
 	@! grep '^FAIL' $(HANDOFF_WORK)/checks.txt || { echo "handoff: a check failed, see $(HANDOFF_WORK)"; exit 1; }

@@ -11,6 +11,7 @@ def read_def(path):
     """Return the components and a digest of each net's wiring."""
     components = {}
     nets = {}
+    layers = {}
     section = None
     entry = []
     with open(path) as stream:
@@ -38,7 +39,9 @@ def read_def(path):
                 routing = text.split("+ ROUTED", 1)[1] if "+ ROUTED" in text else ""
                 connections = re.findall(r"\( (\S+) (\S+) \)", text.split("+", 1)[0])
                 nets[name] = (hashlib.sha1(routing.encode()).hexdigest(), tuple(sorted(connections)))
-    return components, nets
+                layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", routing)) | \
+                    {word for word in re.findall(r"\) (\S+)", routing) if word.lower().startswith("via")}
+    return components, nets, layers
 
 
 def main():
@@ -65,8 +68,8 @@ def main():
         print(f"eco_compare: FAIL no connected nets listed in {args.metal_only}")
         return 1
 
-    start_components, start_nets = read_def(args.start)
-    final_components, final_nets = read_def(args.final)
+    start_components, start_nets, start_layers = read_def(args.start)
+    final_components, final_nets, final_layers = read_def(args.final)
     escaped = {re.sub(r"([\[\]])", r"\\\1", name): name for name in planned}
     failures = 0
 
@@ -127,6 +130,12 @@ def main():
             print(f"eco_compare: FAIL net {name}, which the ECO connected, is unchanged in the final layout")
             failures += 1
         print(f"eco_compare: {len(rerouted)} nets rerouted, {len(untouched)} of them not connected by the ECO")
+        used = set()
+        for name in rerouted:
+            used |= start_layers.get(name, set()) | final_layers.get(name, set())
+        metals = sorted(layer for layer in used if not layer.lower().startswith("via"))
+        vias = sorted({re.sub(r"_.*", "", layer) for layer in used if layer.lower().startswith("via")})
+        print(f"eco_compare: layers of the rerouted nets: {' '.join(metals)}; via kinds: {' '.join(vias)}")
     if failures:
         print(f"eco_compare: FAIL, {failures} unplanned changes")
         return 1

@@ -68,9 +68,10 @@ def signoff_verdict(folder):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: handoff_readme.py FOLDER CHECKS.txt SIGNOFF_DIR")
-    folder, checks_path, signoff_dir = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
+    if len(sys.argv) != 5:
+        fail("usage: handoff_readme.py FOLDER CHECKS.txt SLICE_SIGNOFF_DIR TOP_SIGNOFF_DIR")
+    folder, checks_path = Path(sys.argv[1]), Path(sys.argv[2])
+    runs = {"swc_slice": Path(sys.argv[3]), "swc_top": Path(sys.argv[4])}
     print(f"handoff readme: describing {folder}")
 
     # Compare the folder with the table
@@ -84,15 +85,17 @@ def main():
     checks = [line.split(" ", 1) for line in checks_path.read_text().splitlines() if line.strip()]
     if not checks:
         fail(f"{checks_path} holds no check result")
-    verdicts = {level: signoff_verdict(signoff_dir / level) for level in ("swc_slice", "swc_top")}
+    verdicts = {level: signoff_verdict(run) for level, run in runs.items()}
 
     lines = [
         "swc_top hand-off",
         "================",
         "",
-        "These are the views of ``swc_top``, the strobe-window compare core, as routed, for chip",
-        "integration. The top holds four ``swc_slice`` instances on ``VDD_SW`` and its own logic,",
-        f"clamps and histogram memories on ``VDD``. ``make handoff`` wrote them from commit {git_revision()}.",
+        "These are the views of ``swc_top``, the strobe-window compare core, at register revision 2,",
+        "as routed, for chip integration. The top holds four ``swc_slice`` instances on ``VDD_SW`` and",
+        "its own logic, clamps and histogram memories on ``VDD``. Revision 2 differs from revision 1 in",
+        "its wiring and vias alone (see the integration notes). ``make handoff`` wrote them from",
+        f"commit {git_revision()}.",
         "",
         "Files",
         "-----",
@@ -140,7 +143,7 @@ def main():
         "     - Verdict",
     ]
     for level, verdict in verdicts.items():
-        lines += [f"   * - ``{level}``", f"     - ``{signoff_dir / level}``", f"     - {verdict}"]
+        lines += [f"   * - ``{level}``", f"     - ``{runs[level]}``", f"     - {verdict}"]
 
     lines += [
         "",

@@ -5,9 +5,12 @@ related_clocks = [["clk", "ctl_clk"]]
 
 # Revision 2: the patched RTL, synthesized again as the reference, and the routed revision 1 changed
 # in its wiring alone (make eco-top)
+[vars]
+layout = "build/flow/swc_top/results/ihp-sg13g2/swc_top/rev2/6_final.def"
+
 [files]
 synth = "build/eco/rev2/synth/swc_top.v"
-def = "build/flow/swc_top/results/ihp-sg13g2/swc_top/rev2/6_final.def"
+def = "$layout"
 gds = "build/flow/swc_top/results/ihp-sg13g2/swc_top/rev2/6_final.gds"
 
 # Supply taps: five on TopMetal2 for each rail, spread along the die (make taps-top prints them from
