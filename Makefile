@@ -5,7 +5,7 @@ include tools/tools.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test bench-top bench-slice coverage-top mutants-top early-slice early-top check-sync-resets clean
+.PHONY: all ci test bench-top bench-slice bench-rev2 coverage-top mutants-top early-slice early-top check-sync-resets clean
 
 all: place-slice views-slice place-top
 
@@ -15,6 +15,9 @@ bench-top:
 
 bench-slice:
 	signoff run signoff/swc_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_slice_bench
+
+bench-rev2: eco-src
+	signoff run signoff/swc_top_rev2.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci_rev2_bench
 
 coverage-top:
 	signoff run signoff/swc_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(SIGNOFF_OUT)/ci_top_coverage
@@ -34,7 +37,7 @@ check-sync-resets: $(TOP_BUILD)/synth/swc_top.v
 	python3 scripts/check_sync_resets.py $< 'u_bridge.*' 'u_axi_lite.request_*'
 
 # Everything that CI runs on a landing
-ci: bench-top bench-slice slice-bench slice-bench-mutants reset-proofs coverage-top mutants-top ci-flow equiv-slice \
+ci: bench-top bench-slice bench-rev2 slice-bench slice-bench-mutants reset-proofs coverage-top mutants-top ci-flow equiv-slice \
 	early-slice early-top check-sync-resets
 
 test: ci
@@ -180,19 +183,28 @@ handoff:
 	@echo "handoff: $$(ls $(HANDOFF_DIR) | wc -l) files in $(HANDOFF_DIR)"
 	@! grep '^FAIL' $(HANDOFF_WORK)/checks.txt || { echo "handoff: a check failed, see $(HANDOFF_WORK)"; exit 1; }
 
-# Both levels rebuilt to GDS, then the sign-off of the slice, the top, the project's own checks and the
-# hand-off views
+# Both levels rebuilt to GDS and revision 2 made from the routed top, then the sign-off of the slice,
+# the top at revision 1 and at revision 2, the project's own checks of both revisions and the hand-off
 # Every step runs, so one run shows all that fails, and the target fails if any step did. The slice
-# runs first on the GDS copy that the top merges, since the top's run needs a passing run of the
-# slice on that same file. Both runs write their figures to runs/signoff.csv, for committing.
+# runs first on the GDS copy that the top merges, since the top's runs need a passing run of the
+# slice on that same file. The runs write their figures to runs/signoff.csv, for committing.
 signoff: final-slice finish-top
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-top
 	@status=0; \
 	signoff run signoff/swc_slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_slice || status=1; \
 	signoff run signoff/swc_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_top || status=1; \
+	signoff run signoff/swc_top_rev2.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_top-rev2 || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks-rev2 || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff || status=1; \
 	test $$status -eq 0 || echo "signoff: a step failed, see above"; \
 	exit $$status
+
+# The project checks of revision 2, on its final netlist and its sign-off parasitics
+.PHONY: checks-rev2
+checks-rev2:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks CHECK_DIR=build/checks/rev2 CHECK_TOP_RESULTS=$(TOP_REV2_RESULTS) \
+		CHECK_SIGNOFF_TOP=$(SIGNOFF_OUT)/swc_top-rev2
 
 # ----------------------------------------------------------------------------------------------------------
 # Project checks
