@@ -618,6 +618,35 @@ cells on its path in place, and routes only their nets again. A change may cost
 the top's own worst slack no more than 1 ps, and no endpoint that it speeds up
 may lose more hold slack than it has at the fast corner above 0.02 ns.
 
+Changes after routing
+---------------------
+
+A late functional change is made in the routed top's wiring alone, with the
+spare cells that both levels hold (see *Floorplan*). The frozen revision's RTL,
+testbench and scripts stay as they are, so that ``make`` still rebuilds its
+layout. The change stands as patches in ``eco/``, which ``make eco-src`` applies
+to a copy of the sources, and as the patch's own logic, written in terms of
+revision 1's registers and of the data inputs that it takes over. ``make eco-top``
+then does the following on the routed, signed-off top:
+
+1. It synthesizes the patched RTL again. This netlist is the reference of the
+   revision's equivalence check.
+2. It maps the patch's logic onto the spares' cell types alone.
+3. It wires each patch cell to the free spare of its type nearest to the cells
+   that the patch cell connects to, taking the flip-flop first, beside the
+   register that it joins. Each spare is found by its name and its open outputs.
+4. It routes only the nets that changed, with every cell, fill included, held in
+   place, and stops if a cell would be added, removed, moved or resized.
+5. It writes the final report, netlist, DEF and GDS as the flow's variant
+   ``rev2``, and compares the DEF with revision 1's, so that a changed cell
+   fails the step.
+
+Revision 2 (see the interface document, section *Revision 2*) is the first
+such change. Its sign-off configuration includes the same locked limits as the
+top's, holds revision 1's cells, ports, pins and outline by a ``[frozen]`` table
+with ``base_layers``, and has targets of its own: no cell added, removed, moved
+or resized.
+
 Verification
 ------------
 
