@@ -2,7 +2,8 @@
 
 # Read the chains' ports and the scan flops with their places
 # Each scan_in[i] starts chain i and scan_out[i] ends it. The flops are split by x into as many equal
-# groups as there are chains, and each group goes to the chain whose pins are nearest.
+# groups as there are chains, and each group goes to the chain whose pins are nearest. Spare flops stay
+# off the chains.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +29,7 @@ if {![llength $chains]} {
 
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

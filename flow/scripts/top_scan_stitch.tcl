@@ -106,10 +106,10 @@ proc scan_port_buffer {port_name {driver_net ""}} {
   return $port_net
 }
 
-# Sort the top's scan flops by clock, all on the always-on rail
+# Sort the top's scan flops by clock, all on the always-on rail, leaving the spare flops off the chains
 set flops_by_clock [dict create clk {} ctl_clk {}]
 foreach inst [$::scan_block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock [clock_source_of [$inst findITerm CLK]]
   if {![dict exists $flops_by_clock $clock]} {
     error "top_scan_stitch.tcl: [$inst getName] is clocked from '$clock', not clk or ctl_clk"
