@@ -1,5 +1,9 @@
 # Timing repair behind the clock tree
 
+# Put the spare flops on leaves of the built tree
+source [file join [file dirname [info script]] spare_clocks.tcl]
+spare_clocks_attach
+
 # Read the constraints again with the tree built
 # Port budgets count from the mean clock arrival at the registers, which the constraints find only
 # once the tree stands. The flow has dropped SDC_FILE by now, so LEVEL_SDC names the file.

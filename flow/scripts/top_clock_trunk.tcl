@@ -1,5 +1,9 @@
 # Top core clock trunk
 
+# Take the spare flops off the clock until the tree stands
+source [file join [file dirname [info script]] spare_clocks.tcl]
+spare_clocks_detach
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.48 * $dbu)}]

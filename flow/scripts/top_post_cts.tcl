@@ -1,5 +1,9 @@
 # Top timing repair after the clock tree
 
+# Put the spare flops on leaves of the built tree
+source $::env(TOP_SCRIPTS)/spare_clocks.tcl
+spare_clocks_attach
+
 # Read the constraints again, so that port budgets count from the built tree's mean arrival
 # The stock flow has dropped SDC_FILE by this step, so the path comes under a name of its own.
 set ::clock_tree_built 1

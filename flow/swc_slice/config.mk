@@ -58,8 +58,14 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/swc_slice/pdn.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/slice_post_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/swc_slice/resize.tcl
+
+# Spare cells after global placement: two groups at the register bus and one group per 900 cells in
+# each pin column, on the slice's own rail
+export SPARE_UNITS = u_regs 2
+export SPARE_CELLS_PER_GROUP = 900
+export SPARE_SUPPLY = VDD_SW
 
 # Clock tree
 # Clusters of 8 keep the leaves within the library's fanout limit of 8. Buffers stand at most 160 um
@@ -67,6 +73,8 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/swc_slice/resize.tcl
 # top keeps 0.4 ns of the 0.6 ns flat limit for its trunk and the slices' gates.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 160 \
 	-max_skew 0.2 -repair_clock_nets
+# The spare flops leave the clock while the tree is built and join its leaves after it.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 # Setup and hold are repaired after the constraints are read again behind the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl

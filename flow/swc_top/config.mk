@@ -75,13 +75,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
 
-# Port cells into the strip, and scan chains stitched by location once the cells have their first places
+# Port cells into the strip, spare cells, and scan chains stitched by location once the cells have their
+# first places
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_place.tcl
+
+# Spare cells: four groups at the register file, where a later change is planned, two at the memory
+# test, one at the power sequencer, and one per 1,100 cells in the band above each slice
+export SPARE_UNITS = u_regfile 4 u_mbist 2 u_power_seq 1
+export SPARE_CELLS_PER_GROUP = 1100
+export SPARE_SUPPLY = VDD
 
 # Clock trees
 # The core clock's trunk is placed by script; the builder makes the rest, with clusters of 8 at
 # most for the library's fanout limit and a bound on skew. The slices' insertion delay comes from
-# their timing views. Timing is repaired after the constraints are read again on the built tree.
+# their timing views. Timing is repaired after the constraints are read again on the built tree. The
+# spare flops leave the clock while the tree is built and join its leaves after it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_clock_trunk.tcl
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
 export SKIP_CTS_REPAIR_TIMING = 1
