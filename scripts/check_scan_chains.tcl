@@ -51,15 +51,19 @@ proc reached {net} {
   list $pins $ports
 }
 
-# Count the scan flops
+# Count the scan flops, the spare flops aside, which stay off the chains with their scan pins tied
 set scan_flops {}
+set spares 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
 set total [dict size $scan_flops]
-puts "scan: $total scan flops"
+puts "scan: $total scan flops and $spares spare flops"
 
 # Trace each chain from scan_in through the scan data pins to scan_out
 set lengths {}

@@ -29,10 +29,13 @@ if {$level eq "swc_slice"} {
 }
 
 # Measure utilization: cells over the core left by macros and their halos
+# The spare cells are counted apart, and the target is judged without them.
 puts "check: utilization of $level"
 set core [$block getCoreArea]
 set free [expr {double([$core dx]) * [$core dy]}]
 set cell_area 0.0
+set spare_area 0.0
+set spares 0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -47,13 +50,18 @@ foreach inst [$block getInsts] {
     set width [expr {min([$box xMax] + $right, [$core xMax]) - max([$box xMin] - $left, [$core xMin])}]
     set height [expr {min([$box yMax] + $top, [$core yMax]) - max([$box yMin] - $bottom, [$core yMin])}]
     set free [expr {$free - double($width) * $height}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+    incr spares
   } elseif {![regexp {fill|decap} [$master getName]]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
   }
 }
 set utilization [expr {100.0 * $cell_area / $free}]
-puts [format "check: utilization %.1f%% (cells %.0f um2 over %.0f um2), target %.0f%%" \
+puts [format "check: utilization %.1f%% without spares (cells %.0f um2 over %.0f um2), target %.0f%%" \
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $utilization_target]
+puts [format "check: utilization %.1f%% with %d spare cells of %.0f um2" \
+  [expr {100.0 * ($cell_area + $spare_area) / $free}] $spares [expr {$spare_area / $dbu / $dbu}]]
 if {abs($utilization - $utilization_target) > $tolerance} {
   lappend failures [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $tolerance $utilization_target]
 }

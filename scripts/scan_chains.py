@@ -12,6 +12,8 @@ SCAN_FLOP_DATA = "SCD"
 # First stages of the project's synchronizers (swc_sync, swc_reset_sync), on which no chain may end
 FIRST_STAGES = ("*sync.stage1$*", "*reset_sync.release1$*", "*reset_sync.sync1$*")
 SEARCH_DEPTH = 256
+# Spare cells keep their scan pins tied and stand on no chain
+SPARE = "spare_"
 WIDE_HOPS = 2
 
 
@@ -231,8 +233,9 @@ def main():
         if chain["last"] in first_stages:
             problems.append(f"chain {chain['index']} ends on the synchronizer first stage {chain['last']}")
 
-    # Every scan flop of the top and of each slice instance stands on exactly one chain
-    scan_flops = {name: sum(1 for i in blocks[name].instances if "SCD" in i.pins) for name in blocks}
+    # Every scan flop of the top and of each slice instance stands on exactly one chain, the spare flops aside
+    scan_flops = {name: sum(1 for i in blocks[name].instances if "SCD" in i.pins and not i.name.startswith(SPARE))
+                  for name in blocks}
     slices = [i.name for i in blocks[top_name].instances if i.cell == slice_name]
     for owner, cell in [(top_name, top_name)] + [(name, slice_name) for name in slices]:
         names = [e["name"] for c in chains for e in c if (e["block"] or top_name) == owner]

@@ -92,10 +92,10 @@ foreach {chain clock} {8 clk 9 clk 10 ctl_clk} {
   puts "scan_trace: chain $chain on $clock, $count flops, last $last"
 }
 
-# Hold every flop of the top to one of its chains
+# Hold every flop of the top to one of its chains, the spare flops aside
 set flops 0
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   incr flops
   if {![dict exists $on_chain [$inst getName]]} {
     lappend failures "[$inst getName] is on no chain"
