@@ -138,8 +138,19 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(SLICE_BUILD)/merge_
 	$(call stock_flow,swc_slice,$(SLICE_BUILD),$(SLICE_RESULTS)) do-gds
 	python3 scripts/gds_dates.py $@
 
+# Spare cells of a routed level, each as placed after global placement, with its inputs tied, its
+# outputs open, its clock on the tree and the level's own supply
+SPARE_CHECK := python3 -B scripts/check_spares.py --lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
+.PHONY: spare-check-slice spare-check-top
+spare-check-slice:
+	$(SPARE_CHECK) --def $(SLICE_RESULTS)/6_final.def --list $(SLICE_RESULTS)/3_3_spares.tsv --supply VDD_SW
+spare-check-top:
+	$(SPARE_CHECK) --def $(TOP_RESULTS)/6_final.def --list $(TOP_RESULTS)/3_3_spares.tsv --supply VDD
+
 # Copies of the routed slice for the sign-off command, which a later rebuild leaves alone
+# The spares are checked first, so a slice that lost one is not handed on.
 final-slice: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) spare-check-slice
 	mkdir -p $(SLICE_BUILD)/final
 	cp $(SLICE_BUILD)/synth/swc_slice.v $(SLICE_BUILD)/final/swc_slice.synth.v
 	cp $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/final/swc_slice.def
@@ -269,8 +280,9 @@ eqcheck-slice:
 
 # Pictures of the placed levels
 #
-# The router draws nothing, so openroad renders each placed DEF without a display. The pictures are
-# committed, so each target draws again whenever it is called, whatever the age of the file.
+# The router draws nothing, so openroad renders each placed DEF without a display, in its viewer so that
+# the spare cells can be marked. The pictures are committed, so each target draws again whenever it is
+# called, whatever the age of the file.
 
 .PHONY: image-slice image-slice-routed image-top
 
@@ -280,18 +292,18 @@ IMAGE_ENV := QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(S
 image-slice: $(SLICE_BUILD)/placed.def
 	mkdir -p doc/images
 	$(IMAGE_ENV) LEVEL_DEF=$< IMAGE_FILE=doc/images/swc_slice_placed.png IMAGE_WIDTH=1200 \
-		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl
+		$(OPENROAD) -gui -no_init -no_splash flow/scripts/save_image.tcl
 image-slice-routed: $(SLICE_RESULTS)/6_final.odb
 	mkdir -p doc/images
 	$(IMAGE_ENV) LEVEL_DEF=$(SLICE_RESULTS)/6_final.def IMAGE_FILE=doc/images/swc_slice_routed.png IMAGE_WIDTH=1200 \
-		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl
+		$(OPENROAD) -gui -no_init -no_splash flow/scripts/save_image.tcl
 
 # The top die is about twelve times wider than high, so its picture is wide
 # The slice abstract is only read, so a newer slice placement does not rewrite its views here.
 image-top: $(TOP_BUILD)/placed.def | $(SLICE_VIEWS)/swc_slice.lef
 	mkdir -p doc/images
 	$(IMAGE_ENV) SLICE_VIEW_DIR=$(SLICE_VIEWS) LEVEL_DEF=$< IMAGE_FILE=doc/images/swc_top_placed.png IMAGE_WIDTH=2400 \
-		$(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl
+		$(OPENROAD) -gui -no_init -no_splash flow/scripts/save_image.tcl
 
 # The top's proof, with the slices as black boxes compared at their pins
 eqcheck-top:
@@ -336,6 +348,7 @@ route-top: $(TOP_RESULTS)/1_2_yosys.v
 finish-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/6_final.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) spare-check-top
 
 # Timing ECO on the routed top
 #
@@ -446,7 +459,7 @@ taps-top:
 image-top-routed: | $(SLICE_VIEWS)/swc_slice.lef
 	mkdir -p doc/images
 	$(IMAGE_ENV) SLICE_VIEW_DIR=$(SLICE_VIEWS) LEVEL_DEF=$(TOP_RESULTS)/6_final.def IMAGE_FILE=doc/images/swc_top_routed.png \
-		IMAGE_WIDTH=2400 $(OPENROAD) -no_init -no_splash -exit flow/scripts/save_image.tcl
+		IMAGE_WIDTH=2400 $(OPENROAD) -gui -no_init -no_splash flow/scripts/save_image.tcl
 
 # Hand-off
 #
