@@ -15,9 +15,19 @@ if {[info exists ::env(SLICE_VIEW_DIR)]} {
 # Read the placed or routed level
 read_def $::env(LEVEL_DEF)
 
-# Save the picture with the power grid hidden, since its straps would cover the placement
-save_image -width $::env(IMAGE_WIDTH) \
+# Mark the spare cells, which only the viewer's selection can do
+set spares [select -type Inst -name spare_* -highlight 0]
+puts "image: $spares spare cells marked"
+
+# Save the die with the power grid hidden, since its straps would cover the placement
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {$edge / double([$block getDbUnitsPerMicron])}
+}]
+save_image -width $::env(IMAGE_WIDTH) -area $area \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(IMAGE_FILE)
 puts "image: wrote $::env(IMAGE_FILE)"
+exit
