@@ -47,8 +47,10 @@ proc spare_clock_port {net} {
   return {}
 }
 
-# A leaf is a net of the ungated core clock, in its own sense, driven by the tree, whose loads are all flop clock
-# pins, with room for one more below the library's fanout limit of 8
+# A leaf is a net of the ungated core clock, in its own sense, driven by the tree, whose loads are all
+# scan flops, with room for one more below the library's fanout limit of 8
+# Clock gates are left out: the builder gives them their clock early, and a spare flop beside them
+# took it 0.35 ns ahead of every register.
 proc spare_clocks_attach {} {
   set block [ord::get_db_block]
   set leaves {}
@@ -62,7 +64,7 @@ proc spare_clocks_attach {} {
         set driver [$iterm getInst]
       } else {
         incr loads
-        if {[[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isSequential]} {
+        if {![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]]} {
           set flops_only 0
         }
       }
