@@ -562,6 +562,92 @@ middle of the slice row and ``VSS`` on the stripe along the slice row's north
 edge. Without that stripe the band's ``VSS`` current had to pass the three
 channels, and the drop there was 3.3% against the 0.8% that the top may take.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for a late fix in the metal layers alone. They
+stand in groups of 14 cells, each group compact, so that a fix finds a small
+circuit's worth of gates and two flops next to each other.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 1 each
+     - low
+   * - ``sg13g2_inv_1``
+     - 2
+     - low
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_buf_2``
+     - 1
+     - low
+   * - ``sg13g2_sdfrbpq_1``, the scan flop of the design
+     - 2
+     - ``D``, ``SCD`` and ``SCE`` low, ``RESET_B`` high, ``CLK`` on ``clk``
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3 and 1
+     - the group's 22 low and 2 high inputs, at most 8 on each tie cell, which is
+       the library's fanout limit
+
+Every output of a spare is open. A spare takes the supply of the level that
+holds it, so the slice's spares are on ``VDD_SW`` and the top's on ``VDD``.
+Spare instances are named ``spare_<group>_<cell>`` (for example
+``spare_regfile1_flop0``), which is how the scan, utilization and final layout
+checks find them.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+   * - ``swc_slice``
+     - 18: two in each of the eight pin columns, two at the register bus
+       (``u_regs``)
+     - 252, with 36 flops
+   * - ``swc_top``
+     - 19: four at the register file (``u_regfile``), two at the memory test
+       (``u_mbist``), one at the power sequencer (``u_power_seq``), and 12 in the
+       band above the slices (3, 3, 4 and 2 over ``u_slice0`` to ``u_slice3``)
+     - 266, with 38 flops
+
+The groups follow the logic. A pin column, or the band above a slice, gets one
+group for every 900 (slice) or 1,100 (top) of its cells, and at least one. The
+named units get a fixed number, because a unit's need does not follow its size:
+the register file takes four groups, since a change to it is planned that needs
+15 to 25 gates and one or two flops within about 100 um of its cells. Each
+group is placed after global placement at the cell of its share of the unit or
+column that lies nearest the share's median point, and detailed placement
+legalizes it there. The spares are 1.7% of the slice's cells and 1.8% of the
+top's at global placement, and 1.7% and 1.3% of the routed cells, within the 1%
+to 2% that a late fix is sized for. The group counts follow from the placement,
+so a new netlist can change them by one or two.
+
+The spare flops are clocked by ``clk`` but stand on no scan chain. A flop that a
+fix takes over then has a clock from the balanced tree already, while a flop on
+a chain would make every use of it a change of that chain. The chain lengths and
+the scan ports stay as they are. Each spare flop is held off the clock while the
+tree is built and then joins the nearest leaf of the ungated ``clk`` tree that
+drives scan flops alone, fewer than 8 of them, so it takes the arrival of the
+registers next to it. A leaf that drives clock gates arrives early and is left
+out. The builder is not given them as sinks, because its insertion delay moves by
+several tenths of a nanosecond when a few sinks are added or taken away, and
+the top's flat timing at its ports follows the slice's insertion delay.
+
+Repair must neither remove nor size a spare, so the logic and tie cells are kept
+from it (``dont_touch``). The flops are not kept, because the tree builder stops
+at a flop that is. The spares are left out of the utilization targets of 54% and
+52%. Utilization is reported with and without them, and judged without.
+
 Clocking and port budgets
 -------------------------
 
