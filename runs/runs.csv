@@ -98,3 +98,12 @@ ca2,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on r2's fi
 e1c,flat,signoff parasitics,0.126,0.000,0.043,,,,,top_eco.rst,make eco-slack-change on r2 with every endpoint listed (the first list stopped at 1000 paths a group): 270 setup and 13993 hold endpoints in func within the margins; none lost over 3 ps
 e3,swc_top,eco,,,,,,,,top_eco.rst,finish-top again after the ECO scripts' mends (full endpoint lists; no stale watch list; routing violations judged; one session command): same sized cell; top DEF and GDS byte for byte as r2's; eco-slack-change unchanged
 e3c,swc_top,eco compare,,,,,,,,top_eco.rst,scripts/eco_compare.py on a copy of the final DEF with rebuffer12186 moved one site: FAIL on the unplanned change; exit 1
+sp1,swc_slice,signoff --only,0.878,0.000,0.051,,0,236150,,spare_cells.rst,spare cells with their flops on clk before the tree: slack electrical routing antenna placement structure clocks pass; tree latency 1.56 to 1.81 ns against 1.02 to 1.26 in r2
+sp1,swc_top,eco,-0.335,,-0.072,,,,,spare_cells.rst,make finish-top stopped in the ECO on flat hold at u_vector_pipe.input_set[8] (fast); flat setup -0.335 ns at scan_out[4]; the top's own setup -0.0009 ns
+sp1x,swc_slice,cts,,,,,,,,spare_cells.rst,tree builder alone on sp1's placement: latency 1.23 to 1.40 ns with no spare flop among the sinks and 0.92 to 1.94 ns with some of them
+sp2,swc_slice,signoff --only,0.950,0.000,0.034,,0,235349,,spare_cells.rst,spare flops on tree leaves after the builder: seven checks pass; clock skew 0.471 ns from two spare flops on a leaf of clock gates
+sp2,swc_top,eco,0.100,,0.035,,,,,spare_cells.rst,flat slack before the ECO (no endpoint below its margins); the ECO made no change
+spc,swc_slice,spare check,,,,,,,,spare_cells.rst,scripts/check_spares.py on a copy of sp1's final DEF with a spare taken out and another resized and one input opened: SPARES FAIL and exit 1
+sp3,swc_slice,signoff --only,0.860,0.000,0.058,,0,234598,53.8,spare_cells.rst,spare flops on leaves of scan flops only: the seven checks pass; 54.7% with the spares; clock skew 0.144 ns
+sp3,swc_top,signoff --only,0.072,0.000,0.077,,0,315372,40.7,spare_cells.rst,the seven checks pass; 41.3% with the spares; the ECO made no change
+sp3,flat,signoff --only parasitics,0.066,0.000,0.037,,,,,spare_cells.rst,make checks one at a time on the --only runs' parasitics: scan shift and both four-state runs and flat timing pass; check-skew FAIL at 0.670 ns on clk
