@@ -36,8 +36,8 @@ Spare flops and the clock tree (sp1)
 
 In run sp1 the spare flops were clocked from ``clk`` before the tree was built,
 so that the builder would take them as sinks. The slice came out clean (its
-seven sign-off checks of the brief list passed, setup +0.878 ns, hold
-+0.051 ns), but its insertion delay rose by half a nanosecond, and the top's
+sign-off checks slack, electrical, routing, antenna, placement, structure
+and clocks passed, setup +0.878 ns, hold +0.051 ns), but its insertion delay rose by half a nanosecond, and the top's
 timing ECO stopped:
 
 .. code-block:: text
@@ -142,7 +142,7 @@ The slice's tree, built without the spare flops, came out at 1.226 to 1.396 ns,
 as in sp1x, and every spare flop's clock lies inside the other registers' range
 (1.397 to 1.514 ns against 1.386 to 1.537 ns at the slow corner, on the sign-off
 extraction). The top's timing ECO found no endpoint below its margins and made
-no change. The seven checks of the brief list passed on both levels (``signoff
+no change. The same seven sign-off checks passed on both levels (``signoff
 run signoff/swc_slice.toml --only slack,electrical,routing,antenna,placement,structure,clocks
 --out build/signoff_slice_only``, and the same for the top into
 ``build/signoff_top_only``). The slice's chains keep 850 and 851 flops and the
