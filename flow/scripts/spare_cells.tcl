@@ -6,19 +6,22 @@ set level $::env(DESIGN_NAME)
 set supply $::env(SPARE_SUPPLY)
 
 # Cells of one group, by the suffix of their names
-# The flops are the scan twins that the swap puts in, so a late fix finds the same cell as the logic
-# around it.
+# A late fix is mostly two-input gates, so a group holds three each of NAND and NOR. The flop is the
+# scan twin that the swap puts in, so a late fix finds the same cell as the logic around it.
 set ::spare_kinds {
-  nand2 sg13g2_nand2_1
-  nor2 sg13g2_nor2_1
+  nand2a sg13g2_nand2_1
+  nand2b sg13g2_nand2_1
+  nand2c sg13g2_nand2_1
+  nor2a sg13g2_nor2_1
+  nor2b sg13g2_nor2_1
+  nor2c sg13g2_nor2_1
   inv0 sg13g2_inv_1
   inv1 sg13g2_inv_1
   a21oi sg13g2_a21oi_1
   o21ai sg13g2_o21ai_1
   mux2 sg13g2_mux2_1
   buf sg13g2_buf_2
-  flop0 sg13g2_sdfrbpq_1
-  flop1 sg13g2_sdfrbpq_1
+  flop sg13g2_sdfrbpq_1
 }
 
 # The library allows a fanout of 8, so a tie cell takes at most 8 inputs

@@ -50,7 +50,11 @@ foreach slice [$block getInsts] {
   place_held $block $gate $x $row_top
 }
 
-# Split the core clock's loads: the south strip stays on the first buffer, the rest move to the band
+# Split the core clock's loads: the south strip hangs on the third buffer, the rest move to the band
+# The band's tree is balanced with the slices' insertion delay, while the strip's is not. On the first
+# buffer the strip's registers arrived 0.64 ns ahead of the band's latest, over the 0.6 ns skew limit;
+# two trunk stages up the channel delay them by about 0.2 ns.
+set south_tap 2
 set port_net [[$block findBTerm clk] getNet]
 set south_loads {}
 set band_loads {}
@@ -75,7 +79,7 @@ foreach y $heights {
   [$buffer findITerm A] connect $driven
   set driven [odb::dbNet_create $block "clk_trunk${index}_out"]
   [$buffer findITerm X] connect $driven
-  if {$index == 0} {
+  if {$index == $south_tap} {
     foreach iterm $south_loads {
       $iterm connect $driven
     }

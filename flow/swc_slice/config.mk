@@ -61,10 +61,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/slice_post_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/swc_slice/resize.tcl
 
-# Spare cells after global placement: two groups at the register bus and one group per 900 cells in
+# Spare cells after global placement: two groups at the register bus and one group per 1,100 cells in
 # each pin column, on the slice's own rail
 export SPARE_UNITS = u_regs 2
-export SPARE_CELLS_PER_GROUP = 900
+export SPARE_CELLS_PER_GROUP = 1100
 export SPARE_SUPPLY = VDD_SW
 
 # Clock tree

@@ -79,10 +79,10 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
 # first places
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_place.tcl
 
-# Spare cells: four groups at the register file, where a later change is planned, two at the memory
-# test, one at the power sequencer, and one per 1,100 cells in the band above each slice
-export SPARE_UNITS = u_regfile 4 u_mbist 2 u_power_seq 1
-export SPARE_CELLS_PER_GROUP = 1100
+# Spare cells: five groups at the register file, where a later change is planned, one at the memory
+# test, one at the power sequencer, and one per 1,600 cells in the band above each slice
+export SPARE_UNITS = u_regfile 5 u_mbist 1 u_power_seq 1
+export SPARE_CELLS_PER_GROUP = 1600
 export SPARE_SUPPLY = VDD
 
 # Clock trees
