@@ -111,6 +111,49 @@ compare was faulty::
    [1646557500] bist_faults: run 64, histogram memory 8 bit 8 stuck at 0, window memory 0 bit 28 stuck at 0, ...
    CHECK FAIL at edge 222143 (1666072500): BIST_STATUS 0000003e at the end of a BIST of slices 1111 and histograms 1, expected 0000007e
 
+Check count (bf11 to bf13)
+-------------------------
+
+The run asked for at least 1,500 checks, while it makes over 26 million, most of
+them the testbench's checks of ``ps_fail`` and the 32 codes at every edge. A run
+that skipped every fault still made 381,486 checks and passed that bar. The bar
+is now derived from what the run must do. It makes two fault-free memory tests
+and 272 with a fault (16 address faults and 256 stuck bits), and each test lasts
+at least the 2,560 accesses of March C-, with 33 checks at every edge. The run
+therefore needs at least 274 x 2,560 x 33 = 23,147,520 checks. A full run makes
+26,597,763 (bf13), so the bar keeps a margin of 13% for a faster engine.
+
+The bar alone would let a run drop up to about 35 of its 274 tests. The run
+therefore also counts the memory tests that it made with a fault, and that
+count must be exactly 272.
+
+Both were seen to fail on scratch copies of the bench that were not kept, each
+run alone in Verilator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Copy
+     - Result
+   * - bf11
+     - the address and stuck-bit loops removed, the slices switched off in
+       their place so that nothing else fails
+     - ``BENCH FAIL: only 381486 checks made in test bist_faults, at least
+       23147520 needed``
+   * - bf12
+     - the address fault of the last memory left out
+     - ``CHECK FAIL at edge 727537 (5456527500): 271 memory tests with a
+       fault, 272 planned``
+   * - bf13
+     - the bench as committed, ``signoff run signoff/swc_top.toml --only
+       lock,design,bench -j 8``
+     - PASS, 14 of 14 in 35 s; ``test=bist_faults`` 26,597,763 checks in
+       734,529 cycles
+
+Before the change the same run made 26,597,762 checks (bf13's base run on the
+same commit), one fewer, the count check itself.
+
 Time
 ----
 

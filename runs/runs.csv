@@ -98,3 +98,6 @@ ca2,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on r2's fi
 e1c,flat,signoff parasitics,0.126,0.000,0.043,,,,,top_eco.rst,make eco-slack-change on r2 with every endpoint listed (the first list stopped at 1000 paths a group): 270 setup and 13993 hold endpoints in func within the margins; none lost over 3 ps
 e3,swc_top,eco,,,,,,,,top_eco.rst,finish-top again after the ECO scripts' mends (full endpoint lists; no stale watch list; routing violations judged; one session command): same sized cell; top DEF and GDS byte for byte as r2's; eco-slack-change unchanged
 e3c,swc_top,eco compare,,,,,,,,top_eco.rst,scripts/eco_compare.py on a copy of the final DEF with rebuffer12186 moved one site: FAIL on the unplanned change; exit 1
+bf11,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the fault loops: test=bist_faults FAIL on its check count alone (381486 made; at least 23147520 needed)
+bf12,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the last address fault: test=bist_faults FAIL on the count of faulty memory tests (271 of 272)
+bf13,swc_top,bench,,,,,,,,memory_fault_test.rst,PASS 14 of 14 in 35 s with the derived check count; test=bist_faults 26597763 checks in 734529 cycles
