@@ -253,8 +253,56 @@ model is exact only up to the end of the reset, which is where it is checked.
 The last row shows that mutant 13 needs ``vec_valid`` at 0 during the reset.
 The top gives that: the power sequencer accepts vectors only in ON and holds
 the slice reset outside it, and in test mode the slice reset is ``rst_n``, which
-clears the top's vector input registers at once. This was read from the RTL,
-and no test checks it.
+clears the top's vector input registers at once.
+
+The testbench now checks both conditions of the proofs (runs vv1 to vv5). The
+window memory model of slice memory 0 watches its own slice's ports ``clk``,
+``rst_n``, ``vec_valid`` and ``test_mode``. It stops the run with ``$error``
+when ``vec_valid`` is not 0 at a falling edge of the slice clock while the
+slice reset is held, and when the reset is released after fewer than four rising
+edges of that clock. The check sits in the memory model because the testbench
+may not reach into the design. The model names the ports of the slice around
+it, which are the hardened block's pins, so the same names hold in the slice's
+netlist. The reset is not judged while the slice clock is stopped, because no
+slice register takes anything then.
+
+The first run found one release that breaks the four-edge rule, in
+``test=sequencer``. Entering test mode with ``rst_n`` high while the slices are
+off takes the slice reset from ``rst_n`` and releases it after the single edge
+of the power-off. The slice state is undefined until ``rst_n`` is then applied
+for four edges, which the bench does. The check leaves out a release at which
+test mode is 1 and was 0 when the reset began, and checks the four edges of the
+``rst_n`` reset that follows. The interface description says that the top always
+meets the rule. It does not at the entry into test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - vv1
+     - a scratch copy of the top bench that forces slice 2's ``vec_valid`` to
+       1 for two edges of its power-on reset, ``+test=axi`` in Verilator
+     - FAIL as it must: ``vec_valid 1 while the slice reset is held`` in
+       ``swc_tb.dut.u_slice2.u_winmem0.u_macro`` at 21,413 ns
+   * - vv2
+     - a scratch copy whose ``rst_n`` pulse in test mode lasts two edges,
+       ``+test=sequencer``
+     - FAIL as it must: ``slice reset released after 2 clock edges, at least
+       4 needed``
+   * - vv3
+     - both levels, ``signoff run ... --only lock,design,bench -j 8``
+     - PASS, 14 of 14 (top, 35 s) and 13 of 13 (slice, 34 s); the design
+       check finds no place where the bench reaches inside the design
+   * - vv4
+     - slice, ``--only gatesim -j 6``, on the synthesized and final netlists of
+       the main build, with all four slices from the final netlist
+     - PASS, 20 of 20 in 249 s
+   * - vv5
+     - vv1's copy built as vv4 builds its final-netlist runs, ``+test=axi``
+     - FAIL as it must, in ``swc_tb.dut.u_slice2.u_u_winmem0.u_macro``: the
+       ports are found in the netlist, whose memory instance names differ
 
 Equivalence proofs of the whole design
 --------------------------------------
@@ -309,7 +357,15 @@ Open
   mode is not covered by the check, although every mutated register there is
   cleared from reset registers at the first edge.
 - The top's ``vec_valid`` at 0 during a slice reset, which the proof of 13
-  takes, was read from the RTL and is not checked by a test or a proof.
+  takes, is checked by the testbench at every falling edge of the slice clock
+  while the reset is held, in the RTL runs of both levels and the slice's
+  gate-level runs (vv3, vv4). It is checked only where the bench goes, and
+  not proved. The top's own gate-level runs were not made with it, since this
+  worktree has no routed top. The slices there are simulated from their RTL, as
+  in the RTL runs.
+- The slice reset released at the entry into test mode with ``rst_n`` high
+  breaks the four-edge rule of the interface description. That release is
+  left out of the check.
 - The slice port bench runs in the mutants and coverage checks and in
   ``make slice-bench``, but not in the sign-off bench check, which runs only the
   design's own bench. A release does not count it.

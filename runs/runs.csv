@@ -101,3 +101,8 @@ e3c,swc_top,eco compare,,,,,,,,top_eco.rst,scripts/eco_compare.py on a copy of t
 bf11,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the fault loops: test=bist_faults FAIL on its check count alone (381486 made; at least 23147520 needed)
 bf12,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the last address fault: test=bist_faults FAIL on the count of faulty memory tests (271 of 272)
 bf13,swc_top,bench,,,,,,,,memory_fault_test.rst,PASS 14 of 14 in 35 s with the derived check count; test=bist_faults 26597763 checks in 734529 cycles
+vv1,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy forcing slice 2's vec_valid during its power-on reset: test=axi FAIL on the slice reset check as it must
+vv2,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy with a two-edge rst_n reset in test mode: test=sequencer FAIL on the four-edge check as it must
+vv3,both,bench,,,,,,,,mutant_survivors.rst,with the slice reset check in the window memory model: PASS 14 of 14 (top 35 s) and 13 of 13 (slice 34 s)
+vv4,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,main build's slice netlists with the slice reset check: PASS 20 of 20 in 249 s on 6 cores
+vv5,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,vv1's forced vec_valid on the slice's final netlist: FAIL on the slice reset check as it must
