@@ -198,6 +198,46 @@ simulator on ``window-read-on-write`` (``+test=axi``), also failed on the
 memory check: the simulator exited 1 on its ``$error``. ``read-issued-unreset`` passes the bench, as expected, since it
 changes nothing after the reset.
 
+Slice port bench in the sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's sign-off configuration names 11 bench runs: the ten runs of the
+top's bench, which reach the slice as ``swc_tb.dut.u_slice0`` to ``u_slice3``,
+and ``+test=ports`` of the slice port bench under ``[[extra_bench]]``. The
+sign-off bench check and the gate-level check run only the design's own bench,
+so they make the ten runs alone (10 of 10 in vv3, 20 of 20 in vv4).
+``+test=ports`` runs only in the coverage and mutants checks, at RTL (run pc1
+below shows the coverage check taking it). A release counts neither. No
+configuration entry can add it to the bench or gate-level checks, because they
+take one bench top from the design description, and the slice's is the top's
+bench.
+
+The port bench was therefore run by hand on both of the slice's netlists, as the
+gate-level check runs the design's bench (run pg1). It was built in Verilator
+with the flattened synthesized and final netlists that vv4 wrote, the memory
+models of the sign-off configuration and ``tb/swc_slice_tb.sv``, and run from
+three random starts (``+verilator+rand+reset+2`` with seeds 1 to 3) and from all
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - pc1
+     - slice, ``signoff run signoff/swc_slice.toml --only coverage -j 8``
+     - PASS: 100% of 307 lines and 115 branches; 99.3% and 98.3% by the
+       design's own bench alone, so the port bench was run
+   * - pg1
+     - ``+test=ports`` on the synthesized and the final netlist of the main
+       build, four starts each
+     - PASS in all eight: 9,770 to 9,819 checks in 8,817 to 8,854 cycles, no
+       ``$error`` from the memory models' checks
+
+The run is not part of a sign-off record and must be repeated by hand after a
+change of the slice.
+
 Reset proofs
 ------------
 
@@ -367,10 +407,11 @@ Open
   breaks the four-edge rule of the interface description. That release is
   left out of the check.
 - The slice port bench runs in the mutants and coverage checks and in
-  ``make slice-bench``, but not in the sign-off bench check, which runs only the
-  design's own bench. A release does not count it.
-- The window memory check was run at RTL only. No gate-level run was made with
-  it armed.
+  ``make slice-bench``, but not in the sign-off bench and gate-level checks,
+  which run only the design's own bench. A release does not count it. Its
+  gate-level run (pg1) was made by hand.
+- The window memory check was armed in the slice's gate-level runs vv4 and pg1
+  and in the top's gate-level run wc1.
 - Mutant numbers follow the RTL. The table in ``tests/cases`` names each
   mutant by its kind and edit, so a changed RTL stops the scripts where an edit
   no longer matches.

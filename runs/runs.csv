@@ -106,3 +106,5 @@ vv2,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy with a two-edge rst_n
 vv3,both,bench,,,,,,,,mutant_survivors.rst,with the slice reset check in the window memory model: PASS 14 of 14 (top 35 s) and 13 of 13 (slice 34 s)
 vv4,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,main build's slice netlists with the slice reset check: PASS 20 of 20 in 249 s on 6 cores
 vv5,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,vv1's forced vec_valid on the slice's final netlist: FAIL on the slice reset check as it must
+pc1,swc_slice,coverage,,,,,,,,mutant_survivors.rst,--only coverage: PASS; 100% of 307 lines and 115 branches with the slice port bench; 99.3% and 98.3% by the design's own bench alone
+pg1,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,slice port bench +test=ports by hand in Verilator on the main build's synthesized and final netlists from four starts each: PASS in all eight
