@@ -295,16 +295,26 @@ The top gives that: the power sequencer accepts vectors only in ON and holds
 the slice reset outside it, and in test mode the slice reset is ``rst_n``, which
 clears the top's vector input registers at once.
 
-The testbench now checks both conditions of the proofs (runs vv1 to vv5). The
-window memory model of slice memory 0 watches its own slice's ports ``clk``,
-``rst_n``, ``vec_valid`` and ``test_mode``. It stops the run with ``$error``
-when ``vec_valid`` is not 0 at a falling edge of the slice clock while the
-slice reset is held, and when the reset is released after fewer than four rising
-edges of that clock. The check sits in the memory model because the testbench
-may not reach into the design. The model names the ports of the slice around
-it, which are the hardened block's pins, so the same names hold in the slice's
-netlist. The reset is not judged while the slice clock is stopped, because no
-slice register takes anything then.
+The testbench now checks both conditions of the proofs in the slice's
+configuration (runs vv1 to vv8). The window memory model of slice memory 0
+watches its own slice's ports ``clk``, ``rst_n``, ``vec_valid`` and
+``test_mode``. It stops the run with ``$error`` when ``vec_valid`` is not 0 at
+a falling edge of the slice clock while the slice reset is held, and when the
+reset is released after fewer than four rising edges of that clock. The check
+sits in the memory model because the testbench may not reach into the design.
+The model names the ports of the slice around it, which are the hardened
+block's pins, so the same names hold in the slice's netlist. The reset is not
+judged while the slice clock is stopped, because no slice register takes
+anything then.
+
+The check is armed by the define ``SWC_SLICE_RESET_CHECK``, which only the
+slice's design description and ``make slice-bench`` give. In the top's
+configuration the mutants check flattens the slices into the top, so no slice
+is left for the model to name, and the bench did not build (vv6). The slice's
+configuration runs the same top bench on the same RTL, so the top's
+``vec_valid`` is checked there at RTL, and its gate-level runs check the
+slice's netlists. The top's own gate-level runs, on its routed netlist, do not
+make the check.
 
 The first run found one release that breaks the four-edge rule, in
 ``test=sequencer``. Entering test mode with ``rst_n`` high while the slices are
@@ -323,26 +333,43 @@ meets the rule. It does not at the entry into test mode.
      - Result
    * - vv1
      - a scratch copy of the top bench that forces slice 2's ``vec_valid`` to
-       1 for two edges of its power-on reset, ``+test=axi`` in Verilator
+       1 for two edges of its power-on reset, ``+test=axi`` in Verilator with
+       the define
      - FAIL as it must: ``vec_valid 1 while the slice reset is held`` in
-       ``swc_tb.dut.u_slice2.u_winmem0.u_macro`` at 21,413 ns
+       ``swc_tb.dut.u_slice2.u_winmem0.u_macro`` at 21,413 ns; without the
+       define the same copy passes
    * - vv2
      - a scratch copy whose ``rst_n`` pulse in test mode lasts two edges,
-       ``+test=sequencer``
+       ``+test=sequencer``, with the define
      - FAIL as it must: ``slice reset released after 2 clock edges, at least
        4 needed``
    * - vv3
      - both levels, ``signoff run ... --only lock,design,bench -j 8``
-     - PASS, 14 of 14 (top, 35 s) and 13 of 13 (slice, 34 s); the design
+     - PASS, 14 of 14 (top) and 13 of 13 (slice, with the check); the design
        check finds no place where the bench reaches inside the design
    * - vv4
      - slice, ``--only gatesim -j 6``, on the synthesized and final netlists of
        the main build, with all four slices from the final netlist
-     - PASS, 20 of 20 in 249 s
+     - PASS, 20 of 20 in 207 s
    * - vv5
      - vv1's copy built as vv4 builds its final-netlist runs, ``+test=axi``
      - FAIL as it must, in ``swc_tb.dut.u_slice2.u_u_winmem0.u_macro``: the
        ports are found in the netlist, whose memory instance names differ
+   * - vv6
+     - top, ``--only mutants -j 8``, with the check armed in every
+       configuration
+     - ERROR: ``the bench does not build: %Error:
+       tb/swc_window_memory_model.sv:92:22: Can't find definition of
+       scope/variable: 'swc_slice'``
+   * - vv7
+     - top, ``--only lock,design,bench,mutants -j 2``, with the check armed in
+       the slice's configuration alone
+     - PASS; mutants in 682 s with the survivors of mu5 (9, 13, 19, 27, 106)
+   * - vv8
+     - slice, ``--only mutants,coverage -j 6``; ``make slice-bench`` and
+       ``make slice-bench-mutants``
+     - PASS; mutants 197 s with survivor 100 alone, coverage 40 s; the port
+       bench passes on the design and catches all six mutants
 
 Equivalence proofs of the whole design
 --------------------------------------
@@ -397,12 +424,11 @@ Open
   mode is not covered by the check, although every mutated register there is
   cleared from reset registers at the first edge.
 - The top's ``vec_valid`` at 0 during a slice reset, which the proof of 13
-  takes, is checked by the testbench at every falling edge of the slice clock
-  while the reset is held, in the RTL runs of both levels and the slice's
-  gate-level runs (vv3, vv4). It is checked only where the bench goes, and
-  not proved. The top's own gate-level runs were not made with it, since this
-  worktree has no routed top. The slices there are simulated from their RTL, as
-  in the RTL runs.
+  takes, is checked at every falling edge of the slice clock while the reset is
+  held, in the slice configuration's RTL and gate-level runs (vv3, vv4). It is
+  checked only where the bench goes, and not proved. The top configuration's
+  runs leave the check out (vv6), so the top's routed netlist is not checked
+  for it.
 - The slice reset released at the entry into test mode with ``rst_n`` high
   breaks the four-edge rule of the interface description. That release is
   left out of the check.

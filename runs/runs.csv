@@ -101,11 +101,14 @@ e3c,swc_top,eco compare,,,,,,,,top_eco.rst,scripts/eco_compare.py on a copy of t
 bf11,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the fault loops: test=bist_faults FAIL on its check count alone (381486 made; at least 23147520 needed)
 bf12,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the last address fault: test=bist_faults FAIL on the count of faulty memory tests (271 of 272)
 bf13,swc_top,bench,,,,,,,,memory_fault_test.rst,PASS 14 of 14 in 35 s with the derived check count; test=bist_faults 26597763 checks in 734529 cycles
-vv1,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy forcing slice 2's vec_valid during its power-on reset: test=axi FAIL on the slice reset check as it must
+vv1,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy forcing slice 2's vec_valid during its power-on reset with SWC_SLICE_RESET_CHECK: test=axi FAIL on the slice reset check as it must
 vv2,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy with a two-edge rst_n reset in test mode: test=sequencer FAIL on the four-edge check as it must
-vv3,both,bench,,,,,,,,mutant_survivors.rst,with the slice reset check in the window memory model: PASS 14 of 14 (top 35 s) and 13 of 13 (slice 34 s)
-vv4,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,main build's slice netlists with the slice reset check: PASS 20 of 20 in 249 s on 6 cores
+vv3,both,bench,,,,,,,,mutant_survivors.rst,with the slice reset check armed in the slice configuration: PASS 14 of 14 (top) and 13 of 13 (slice 45 s)
+vv4,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,main build's slice netlists with the slice reset check: PASS 20 of 20 in 207 s on 6 cores
 vv5,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,vv1's forced vec_valid on the slice's final netlist: FAIL on the slice reset check as it must
+vv6,swc_top,mutants,,,,,,,,mutant_survivors.rst,with the slice reset check armed at the top: ERROR; the bench does not build on the flattened mutant design (no swc_slice scope)
+vv7,swc_top,mutants,,,,,,,,mutant_survivors.rst,--only lock design bench mutants -j 2 with the check armed in the slice configuration alone: PASS; mutants 682 s with survivors 9 13 19 27 106
+vv8,swc_slice,mutants,,,,,,,,mutant_survivors.rst,--only mutants coverage -j 6 with the check: PASS; mutants 197 s (survivor 100) and coverage 40 s; make slice-bench PASS and slice-bench-mutants catch all six
 pc1,swc_slice,coverage,,,,,,,,mutant_survivors.rst,--only coverage: PASS; 100% of 307 lines and 115 branches with the slice port bench; 99.3% and 98.3% by the design's own bench alone
 pg1,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,slice port bench +test=ports by hand in Verilator on the main build's synthesized and final netlists from four starts each: PASS in all eight
 rv1,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 2 RTL (make eco-src): PASS 15 of 15 in 44 s; 11 runs with test=bist_fail; race at offset 4
