@@ -84,7 +84,7 @@ Runs
    * - rv1
      - ``make eco-src``, then ``signoff run signoff/swc_top_rev2.toml --only
        lock,design,bench -j 8``
-     - PASS, 15 of 15 in 44 s, all 11 runs BENCH PASS
+     - PASS, 15 of 15 in 38 s, all 11 runs BENCH PASS
    * - rv2
      - ``make eco-src ECO_PATCHES=eco/rev2/bench.patch`` (revision 1 RTL), then
        the same command
@@ -181,4 +181,6 @@ Open
   edge after the release. Were ON two edges after it, the first cycle after the
   release would still be read, one message later.
 - Revision 2 was run at RTL only, in the top's configuration. No gate-level run
-  and no run of the slice configuration with the patched sources were made.
+  and no run of the slice configuration with the patched sources were made, so
+  the slice reset check, which only the slice's configuration arms, did not run
+  on revision 2.

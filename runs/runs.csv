@@ -111,7 +111,7 @@ vv7,swc_top,mutants,,,,,,,,mutant_survivors.rst,--only lock design bench mutants
 vv8,swc_slice,mutants,,,,,,,,mutant_survivors.rst,--only mutants coverage -j 6 with the check: PASS; mutants 197 s (survivor 100) and coverage 40 s; make slice-bench PASS and slice-bench-mutants catch all six
 pc1,swc_slice,coverage,,,,,,,,mutant_survivors.rst,--only coverage: PASS; 100% of 307 lines and 115 branches with the slice port bench; 99.3% and 98.3% by the design's own bench alone
 pg1,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,slice port bench +test=ports by hand in Verilator on the main build's synthesized and final netlists from four starts each: PASS in all eight
-rv1,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 2 RTL (make eco-src): PASS 15 of 15 in 44 s; 11 runs with test=bist_fail; race at offset 4
+rv1,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 2 RTL (make eco-src): PASS 15 of 15 in 38 s; 11 runs with test=bist_fail; race at offset 4
 rv2,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 1 RTL (ECO_PATCHES=eco/rev2/bench.patch): FAIL as it must; 0 of 11 runs pass; 22 checks failed in test=bist_fail
 rv3,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,scratch revision 2 RTL whose clear wins over BIST_FAIL's event: test=bist_fail FAIL on the race alone
 rv4,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,scratch bench with a four-edge first-read limit and three race offsets: test=bist_fail FAIL on both as it must

@@ -12,7 +12,7 @@
    "spec": "doc/specification.rst",
 --- a/designs/swc_slice.json
 +++ b/designs/swc_slice.json
-@@ -56,7 +56,8 @@
+@@ -57,7 +57,8 @@
        "+test=drain",
        "+test=power",
        "+test=sequencer",
