@@ -198,6 +198,46 @@ simulator on ``window-read-on-write`` (``+test=axi``), also failed on the
 memory check: the simulator exited 1 on its ``$error``. ``read-issued-unreset`` passes the bench, as expected, since it
 changes nothing after the reset.
 
+Slice port bench in the sign-off runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's sign-off configuration names 11 bench runs: the ten runs of the
+top's bench, which reach the slice as ``swc_tb.dut.u_slice0`` to ``u_slice3``,
+and ``+test=ports`` of the slice port bench under ``[[extra_bench]]``. The
+sign-off bench check and the gate-level check run only the design's own bench,
+so they make the ten runs alone (10 of 10 in vv3, 20 of 20 in vv4).
+``+test=ports`` runs only in the coverage and mutants checks, at RTL (run pc1
+below shows the coverage check taking it). A release counts neither. No
+configuration entry can add it to the bench or gate-level checks, because they
+take one bench top from the design description, and the slice's is the top's
+bench.
+
+The port bench was therefore run by hand on both of the slice's netlists, as the
+gate-level check runs the design's bench (run pg1). It was built in Verilator
+with the flattened synthesized and final netlists that vv4 wrote, the memory
+models of the sign-off configuration and ``tb/swc_slice_tb.sv``, and run from
+three random starts (``+verilator+rand+reset+2`` with seeds 1 to 3) and from all
+ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - pc1
+     - slice, ``signoff run signoff/swc_slice.toml --only coverage -j 8``
+     - PASS: 100% of 307 lines and 115 branches; 99.3% and 98.3% by the
+       design's own bench alone, so the port bench was run
+   * - pg1
+     - ``+test=ports`` on the synthesized and the final netlist of the main
+       build, four starts each
+     - PASS in all eight: 9,770 to 9,819 checks in 8,817 to 8,854 cycles, no
+       ``$error`` from the memory models' checks
+
+The run is not part of a sign-off record and must be repeated by hand after a
+change of the slice.
+
 Reset proofs
 ------------
 
@@ -253,8 +293,83 @@ model is exact only up to the end of the reset, which is where it is checked.
 The last row shows that mutant 13 needs ``vec_valid`` at 0 during the reset.
 The top gives that: the power sequencer accepts vectors only in ON and holds
 the slice reset outside it, and in test mode the slice reset is ``rst_n``, which
-clears the top's vector input registers at once. This was read from the RTL,
-and no test checks it.
+clears the top's vector input registers at once.
+
+The testbench now checks both conditions of the proofs in the slice's
+configuration (runs vv1 to vv8). The window memory model of slice memory 0
+watches its own slice's ports ``clk``, ``rst_n``, ``vec_valid`` and
+``test_mode``. It stops the run with ``$error`` when ``vec_valid`` is not 0 at
+a falling edge of the slice clock while the slice reset is held, and when the
+reset is released after fewer than four rising edges of that clock. The check
+sits in the memory model because the testbench may not reach into the design.
+The model names the ports of the slice around it, which are the hardened
+block's pins, so the same names hold in the slice's netlist. The reset is not
+judged while the slice clock is stopped, because no slice register takes
+anything then.
+
+The check is armed by the define ``SWC_SLICE_RESET_CHECK``, which only the
+slice's design description and ``make slice-bench`` give. In the top's
+configuration the mutants check flattens the slices into the top, so no slice
+is left for the model to name, and the bench did not build (vv6). The slice's
+configuration runs the same top bench on the same RTL, so the top's
+``vec_valid`` is checked there at RTL, and its gate-level runs check the
+slice's netlists. The top's own gate-level runs, on its routed netlist, do not
+make the check.
+
+The first run found one release that breaks the four-edge rule, in
+``test=sequencer``. Entering test mode with ``rst_n`` high while the slices are
+off takes the slice reset from ``rst_n`` and releases it after the single edge
+of the power-off. The slice state is undefined until ``rst_n`` is then applied
+for four edges, which the bench does. The check leaves out a release at which
+test mode is 1 and was 0 when the reset began, and checks the four edges of the
+``rst_n`` reset that follows. The interface description says that the top always
+meets the rule. It does not at the entry into test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - vv1
+     - a scratch copy of the top bench that forces slice 2's ``vec_valid`` to
+       1 for two edges of its power-on reset, ``+test=axi`` in Verilator with
+       the define
+     - FAIL as it must: ``vec_valid 1 while the slice reset is held`` in
+       ``swc_tb.dut.u_slice2.u_winmem0.u_macro`` at 21,413 ns; without the
+       define the same copy passes
+   * - vv2
+     - a scratch copy whose ``rst_n`` pulse in test mode lasts two edges,
+       ``+test=sequencer``, with the define
+     - FAIL as it must: ``slice reset released after 2 clock edges, at least
+       4 needed``
+   * - vv3
+     - both levels, ``signoff run ... --only lock,design,bench -j 8``
+     - PASS, 14 of 14 (top) and 13 of 13 (slice, with the check); the design
+       check finds no place where the bench reaches inside the design
+   * - vv4
+     - slice, ``--only gatesim -j 6``, on the synthesized and final netlists of
+       the main build, with all four slices from the final netlist
+     - PASS, 20 of 20 in 207 s
+   * - vv5
+     - vv1's copy built as vv4 builds its final-netlist runs, ``+test=axi``
+     - FAIL as it must, in ``swc_tb.dut.u_slice2.u_u_winmem0.u_macro``: the
+       ports are found in the netlist, whose memory instance names differ
+   * - vv6
+     - top, ``--only mutants -j 8``, with the check armed in every
+       configuration
+     - ERROR: ``the bench does not build: %Error:
+       tb/swc_window_memory_model.sv:92:22: Can't find definition of
+       scope/variable: 'swc_slice'``
+   * - vv7
+     - top, ``--only lock,design,bench,mutants -j 2``, with the check armed in
+       the slice's configuration alone
+     - PASS; mutants in 682 s with the survivors of mu5 (9, 13, 19, 27, 106)
+   * - vv8
+     - slice, ``--only mutants,coverage -j 6``; ``make slice-bench`` and
+       ``make slice-bench-mutants``
+     - PASS; mutants 197 s with survivor 100 alone, coverage 40 s; the port
+       bench passes on the design and catches all six mutants
 
 Equivalence proofs of the whole design
 --------------------------------------
@@ -309,12 +424,20 @@ Open
   mode is not covered by the check, although every mutated register there is
   cleared from reset registers at the first edge.
 - The top's ``vec_valid`` at 0 during a slice reset, which the proof of 13
-  takes, was read from the RTL and is not checked by a test or a proof.
+  takes, is checked at every falling edge of the slice clock while the reset is
+  held, in the slice configuration's RTL and gate-level runs (vv3, vv4). It is
+  checked only where the bench goes, and not proved. The top configuration's
+  runs leave the check out (vv6), so the top's routed netlist is not checked
+  for it.
+- The slice reset released at the entry into test mode with ``rst_n`` high
+  breaks the four-edge rule of the interface description. That release is
+  left out of the check.
 - The slice port bench runs in the mutants and coverage checks and in
-  ``make slice-bench``, but not in the sign-off bench check, which runs only the
-  design's own bench. A release does not count it.
-- The window memory check was run at RTL only. No gate-level run was made with
-  it armed.
+  ``make slice-bench``, but not in the sign-off bench and gate-level checks,
+  which run only the design's own bench. A release does not count it. Its
+  gate-level run (pg1) was made by hand.
+- The window memory check was armed in the slice's gate-level runs vv4 and pg1
+  and in the top's gate-level run wc1.
 - Mutant numbers follow the RTL. The table in ``tests/cases`` names each
   mutant by its kind and edit, so a changed RTL stops the scripts where an edit
   no longer matches.

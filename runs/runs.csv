@@ -108,3 +108,21 @@ spc,swc_slice,spare check,,,,,,,,spare_cells.rst,scripts/check_spares.py on a co
 sp3,swc_slice,signoff --only,0.860,0.000,0.058,,0,234598,53.8,spare_cells.rst,spare flops on leaves of scan flops only: the seven checks pass; 54.7% with the spares; clock skew 0.144 ns
 sp3,swc_top,signoff --only,0.072,0.000,0.077,,0,315372,40.7,spare_cells.rst,the seven checks pass; 41.3% with the spares; the ECO made no change
 sp3,flat,signoff --only parasitics,0.066,0.000,0.037,,,,,spare_cells.rst,make checks one at a time on the --only runs' parasitics: scan shift and both four-state runs and flat timing pass; check-skew FAIL at 0.670 ns on clk
+bf11,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the fault loops: test=bist_faults FAIL on its check count alone (381486 made; at least 23147520 needed)
+bf12,swc_top,bench,,,,,,,,memory_fault_test.rst,scratch copy without the last address fault: test=bist_faults FAIL on the count of faulty memory tests (271 of 272)
+bf13,swc_top,bench,,,,,,,,memory_fault_test.rst,PASS 14 of 14 in 35 s with the derived check count; test=bist_faults 26597763 checks in 734529 cycles
+vv1,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy forcing slice 2's vec_valid during its power-on reset with SWC_SLICE_RESET_CHECK: test=axi FAIL on the slice reset check as it must
+vv2,swc_top,bench,,,,,,,,mutant_survivors.rst,scratch copy with a two-edge rst_n reset in test mode: test=sequencer FAIL on the four-edge check as it must
+vv3,both,bench,,,,,,,,mutant_survivors.rst,with the slice reset check armed in the slice configuration: PASS 14 of 14 (top) and 13 of 13 (slice 45 s)
+vv4,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,main build's slice netlists with the slice reset check: PASS 20 of 20 in 207 s on 6 cores
+vv5,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,vv1's forced vec_valid on the slice's final netlist: FAIL on the slice reset check as it must
+vv6,swc_top,mutants,,,,,,,,mutant_survivors.rst,with the slice reset check armed at the top: ERROR; the bench does not build on the flattened mutant design (no swc_slice scope)
+vv7,swc_top,mutants,,,,,,,,mutant_survivors.rst,--only lock design bench mutants -j 2 with the check armed in the slice configuration alone: PASS; mutants 682 s with survivors 9 13 19 27 106
+vv8,swc_slice,mutants,,,,,,,,mutant_survivors.rst,--only mutants coverage -j 6 with the check: PASS; mutants 197 s (survivor 100) and coverage 40 s; make slice-bench PASS and slice-bench-mutants catch all six
+pc1,swc_slice,coverage,,,,,,,,mutant_survivors.rst,--only coverage: PASS; 100% of 307 lines and 115 branches with the slice port bench; 99.3% and 98.3% by the design's own bench alone
+pg1,swc_slice,gatesim,,,,,,,,mutant_survivors.rst,slice port bench +test=ports by hand in Verilator on the main build's synthesized and final netlists from four starts each: PASS in all eight
+rv1,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 2 RTL (make eco-src): PASS 15 of 15 in 38 s; 11 runs with test=bist_fail; race at offset 4
+rv2,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 1 RTL (ECO_PATCHES=eco/rev2/bench.patch): FAIL as it must; 0 of 11 runs pass; 22 checks failed in test=bist_fail
+rv3,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,scratch revision 2 RTL whose clear wins over BIST_FAIL's event: test=bist_fail FAIL on the race alone
+rv4,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,scratch bench with a four-edge first-read limit and three race offsets: test=bist_fail FAIL on both as it must
+rv5,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,the 11 runs in the simulator in four states with seed 1: PASS each
