@@ -125,6 +125,34 @@ dict for {master list} $spares {
   puts "func_eco: [llength $list] free spares of $master"
 }
 
+# Copies of a net through buffers alone, the net itself first
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      set instance [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+        continue
+      }
+      set copy [[$instance findITerm X] getNet]
+      if {$copy ne "NULL" && [lsearch -exact $copies $copy] < 0} {
+        lappend copies $copy
+      }
+    }
+  }
+  return $copies
+}
+
+# Where a net leaves its driver
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  return ""
+}
+
 proc center {instance} {
   set box [$instance getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -151,6 +179,7 @@ proc take_spare {master point} {
 
 # Resolve each port of the patch to a net of the base, or to a pin that the patch drives
 set port_nets [dict create]
+set signal_ports [dict create]
 set driven_pins [dict create]
 set anchors [dict create]
 set flop_register ""
@@ -160,7 +189,7 @@ dict for {port entry} $connections {
     q {
       set flop [register_flop $object]
       dict set port_nets $port [net_of $flop Q]
-      dict set anchors $port [center $flop]
+      dict set signal_ports $port 1
     }
     pin {
       lassign [split $object /] name pin
@@ -169,9 +198,11 @@ dict for {port entry} $connections {
         error "func_eco: no instance $name"
       }
       dict set port_nets $port [net_of $instance $pin]
+      dict set signal_ports $port 1
     }
     port {
       dict set port_nets $port [port_buffer_net $object]
+      dict set signal_ports $port 1
     }
     old_d {
       set flop [register_flop $object]
@@ -197,25 +228,62 @@ dict for {port entry} $connections {
   }
 }
 
-# Take the flip-flop nearest the register that it joins, then each gate nearest its known neighbours
+# Nearest buffered copy of a signal to a point
+proc nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  set best_distance ""
+  foreach copy [buffered_copies $net] {
+    set driver [driver_point $copy]
+    if {$driver eq ""} {
+      continue
+    }
+    set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $copy
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Anchor each signal that the patch reads at its copy nearest the register that the patch adds
+dict for {port flag} $signal_ports {
+  set copy [nearest_copy [dict get $port_nets $port] $flop_anchor]
+  set driver [driver_point $copy]
+  if {$driver ne ""} {
+    dict set anchors $port $driver
+  }
+}
+
+# Take the flip-flop nearest the register that it joins
 set flop_master sg13g2_sdfrbpq_1
 set flop [take_spare $flop_master $flop_anchor]
-set assigned [dict create]
-set placed [dict create]
-foreach entry $patch_cells {
-  lassign $entry name master pins
+set flop_ports [dict keys [dict filter $connections script {port entry} {
+  expr {[lindex $entry 0] in {spare_q spare_d}}
+}]]
+foreach port $flop_ports {
+  dict set anchors $port [center $flop]
+}
+
+# Mean point of a patch cell's neighbours: the base's cells and the other patch cells on its nets
+proc neighbour_point {name pins placed} {
   set points {}
   dict for {pin net} $pins {
-    if {[dict exists $anchors $net]} {
-      lappend points [dict get $anchors $net]
-    } elseif {[dict exists $placed $net]} {
-      lappend points {*}[dict get $placed $net]
-    } elseif {$net in {bist_fail bist_fail_next}} {
-      lappend points [center $flop]
+    if {[dict exists $::anchors $net]} {
+      lappend points [dict get $::anchors $net]
+    }
+    if {[dict exists $placed $net]} {
+      foreach entry [dict get $placed $net] {
+        lassign $entry other point
+        if {$other ne $name} {
+          lappend points $point
+        }
+      }
     }
   }
   if {[llength $points] == 0} {
-    set points [list $flop_anchor]
+    return $::flop_anchor
   }
   set x 0
   set y 0
@@ -223,12 +291,27 @@ foreach entry $patch_cells {
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
   }
-  set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  set spare [take_spare $master $point]
-  dict set assigned $name $spare
-  dict for {pin net} $pins {
-    dict lappend placed $net [center $spare]
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Take each gate nearest its neighbours, in the patch's order, then once more with every neighbour
+# known, so that gates taken early follow those taken after them
+set free_start $spares
+set placed [dict create]
+foreach pass {first second} {
+  set spares $free_start
+  set assigned [dict create]
+  set taken [dict create]
+  foreach entry $patch_cells {
+    lassign $entry name master pins
+    set known [expr {$pass eq "first" ? $taken : $placed}]
+    set spare [take_spare $master [neighbour_point $name $pins $known]]
+    dict set assigned $name $spare
+    dict for {pin net} $pins {
+      dict lappend taken $net [list $name [center $spare]]
+    }
   }
+  set placed $taken
 }
 
 # Open the router's edit session ahead of the edits
@@ -254,7 +337,12 @@ set flop_q [odb::dbNet_create $block [database_name $flop_register]]
 if {$flop_q eq "NULL"} {
   error "func_eco: a net $flop_register is already there"
 }
-dict set port_nets bist_fail $flop_q
+dict for {port entry} $connections {
+  switch [lindex $entry 0] {
+    spare_q { dict set port_nets $port $flop_q }
+    spare_d { set flop_data_port $port }
+  }
+}
 set touched [dict create]
 
 proc reconnect {iterm net} {
@@ -268,18 +356,26 @@ proc reconnect {iterm net} {
 }
 
 # Wire each spare as its patch cell
+# The spare gates are dont_touch against the repairs, so each is freed for its wiring and held again.
 set used {}
 foreach entry $patch_cells {
   lassign $entry name master pins
   set spare [dict get $assigned $name]
+  set held_spare [$spare isDoNotTouch]
+  $spare setDoNotTouch 0
   dict for {pin net} $pins {
-    reconnect [pin_of $spare $pin] [patch_net $net]
+    set target [patch_net $net]
+    if {[dict exists $signal_ports $net]} {
+      set target [nearest_copy $target [center $spare]]
+    }
+    reconnect [pin_of $spare $pin] $target
   }
+  $spare setDoNotTouch $held_spare
   lappend used [list [$spare getName] $master $name {*}[center $spare]]
 }
 
 # Wire the flip-flop: data from the patch, reset as its neighbour, output under the register's name
-reconnect [pin_of $flop D] [patch_net bist_fail_next]
+reconnect [pin_of $flop D] [patch_net $flop_data_port]
 reconnect [pin_of $flop RESET_B] $flop_reset
 reconnect [pin_of $flop Q] $flop_q
 lappend used [list [$flop getName] $flop_master $flop_register {*}[center $flop]]
