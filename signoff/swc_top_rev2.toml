@@ -130,3 +130,23 @@ reason = "the control reset asserts asynchronously and enters only its synchroni
 start = "build/flow/swc_top/results/ihp-sg13g2/swc_top/base/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 reason = "revision 2 is a metal-only change of the routed revision 1, made with its spare cells"
+
+# Revision 2's own targets: its cells are revision 1's, so only wiring may change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
