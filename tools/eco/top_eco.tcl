@@ -134,6 +134,32 @@ proc larger_cell {instance} {
   return [lindex $sizes [expr {$index + 1}]]
 }
 
+# Whether a larger cell fits where the instance stands, over fill cells alone
+# A sized cell keeps its origin and orientation, so it may only grow over fillers of its own row.
+proc fits_in_place {instance cell} {
+  set inst [sta::sta_to_db_inst $instance]
+  set master [[ord::get_db] findMaster $cell]
+  set box [$inst getBBox]
+  set x_min [$box xMin]
+  set x_max [expr {$x_min + [$master getWidth]}]
+  set y_min [$box yMin]
+  set y_max [$box yMax]
+  if {$x_max > [[[ord::get_db_block] getCoreArea] xMax]} {
+    return 0
+  }
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < $x_max && [$other_box xMax] > $x_min && [$other_box yMin] < $y_max && [$other_box yMax] > $y_min
+        && [[$other getMaster] getType] ne "CORE_SPACER"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Slack of every endpoint near the margin, to show what the edits cost elsewhere
 proc near_endpoints {limit} {
   set slacks [dict create]
@@ -185,7 +211,7 @@ foreach endpoint [lsort -command {apply {{a b} {
     set best_slack [endpoint_slack $object]
     foreach instance $candidates {
       set larger [larger_cell $instance]
-      if {$larger eq ""} {
+      if {$larger eq "" || ![fits_in_place $instance $larger]} {
         continue
       }
       set cell [get_name [get_lib_cells -of_objects $instance]]
@@ -242,11 +268,11 @@ foreach step $plan {
   lappend changed $name
 }
 
-# Keep every other cell where it stands; fillers may give way
+# Keep every cell where it stands, the sized ones too; fillers may give way
 set block [ord::get_db_block]
 set locked {}
 foreach instance [$block getInsts] {
-  if {[$instance getName] in $changed || [[$instance getMaster] getType] eq "CORE_SPACER"} {
+  if {[[$instance getMaster] getType] eq "CORE_SPACER"} {
     continue
   }
   if {[$instance getPlacementStatus] eq "PLACED"} {
