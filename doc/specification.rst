@@ -566,8 +566,9 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels carry spare cells for a late fix in the metal layers alone. They
-stand in groups of 14 cells, each group compact, so that a fix finds a small
-circuit's worth of gates and two flops next to each other.
+stand in groups of 18 cells, each group compact, so that a fix finds a small
+circuit's worth of gates and a flop next to each other. A late fix is mostly
+two-input gates, so a group holds three each of NAND and NOR.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -576,7 +577,7 @@ circuit's worth of gates and two flops next to each other.
      - Count
      - Inputs
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 1 each
+     - 3 each
      - low
    * - ``sg13g2_inv_1``
      - 2
@@ -591,17 +592,17 @@ circuit's worth of gates and two flops next to each other.
      - 1
      - low
    * - ``sg13g2_sdfrbpq_1``, the scan flop of the design
-     - 2
+     - 1
      - ``D``, ``SCD`` and ``SCE`` low, ``RESET_B`` high, ``CLK`` on ``clk``
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 3 and 1
-     - the group's 22 low and 2 high inputs, at most 8 on each tie cell, which is
-       the library's fanout limit
+     - 4 and 1
+     - the group's 27 low inputs and its one high input, at most 8 on each tie
+       cell, which is the library's fanout limit
 
 Every output of a spare is open. A spare takes the supply of the level that
 holds it, so the slice's spares are on ``VDD_SW`` and the top's on ``VDD``.
 Spare instances are named ``spare_<group>_<cell>`` (for example
-``spare_regfile1_flop0``), which is how the scan, utilization and final layout
+``spare_regfile1_flop``), which is how the scan, utilization and final layout
 checks find them.
 
 .. list-table:: Spare groups
@@ -611,25 +612,26 @@ checks find them.
      - Groups
      - Cells
    * - ``swc_slice``
-     - 18: two in each of the eight pin columns, two at the register bus
+     - 16: one or two in each of the eight pin columns, two at the register bus
        (``u_regs``)
-     - 252, with 36 flops
+     - 288, with 16 flops
    * - ``swc_top``
-     - 19: four at the register file (``u_regfile``), two at the memory test
-       (``u_mbist``), one at the power sequencer (``u_power_seq``), and 12 in the
-       band above the slices (3, 3, 4 and 2 over ``u_slice0`` to ``u_slice3``)
-     - 266, with 38 flops
+     - 15: five at the register file (``u_regfile``), one at the memory test
+       (``u_mbist``), one at the power sequencer (``u_power_seq``), and two in
+       the band above each slice
+     - 270, with 15 flops
 
 The groups follow the logic. A pin column, or the band above a slice, gets one
-group for every 900 (slice) or 1,100 (top) of its cells, and at least one. The
-named units get a fixed number, because a unit's need does not follow its size:
-the register file takes four groups, since a change to it is planned that needs
-15 to 25 gates and one or two flops within about 100 um of its cells. Each
+group for every 1,100 (slice) or 1,600 (top) of its cells, and at least one. The
+named units get a fixed number, because a unit's need does not follow its size.
+The register file takes five groups, because its cells spread along most of the
+band (its request registers stand at each slice's north pins) and a change to its
+control and status registers takes about 35 gates and a flop, as revision 2 does. Each
 group is placed after global placement at the cell of its share of the unit or
 column that lies nearest the share's median point, and detailed placement
-legalizes it there. The spares are 1.7% of the slice's cells and 1.8% of the
-top's at global placement, and 1.7% and 1.3% of the routed cells, within the 1%
-to 2% that a late fix is sized for. The group counts follow from the placement,
+legalizes it there. The spares are 1.95% of the slice's cells and 1.88% of the
+top's at global placement (run s1), within the 1% to 2% that a late fix is sized
+for. The group counts follow from the placement,
 so a new netlist can change them by one or two.
 
 The spare flops are clocked by ``clk`` but stand on no scan chain. A flop that a
