@@ -157,6 +157,44 @@ foreach {unit count} $::env(SPARE_UNITS) {
   spare_area [string range $unit 2 end] [spare_cells_matching "$unit.*"] $count $clock_net
 }
 
+# Stacks of groups where a unit's registers stand densest
+# A late change to a unit lands at its registers, and a patch of some 40 gates wired from groups that
+# stand a few hundred microns apart breaks the slew limit on its own nets, so some groups are stacked
+# one above the other at the register with the most of the unit's registers within 100 um.
+set cluster_reach [expr {100 * $::spare_dbu}]
+foreach {unit count} [expr {[info exists ::env(SPARE_STACKS)] ? $::env(SPARE_STACKS) : ""}] {
+  set registers [lmap cell [spare_cells_matching "$unit.*"] {
+    expr {[[[lindex $cell 0] getMaster] isSequential] ? $cell : [continue]}
+  }]
+  if {![llength $registers]} {
+    error "spare_cells.tcl: no registers found in $unit for its stack"
+  }
+  set best ""
+  foreach cell $registers {
+    lassign $cell inst x y
+    set near 0
+    foreach other $registers {
+      if {abs([lindex $other 1] - $x) + abs([lindex $other 2] - $y) <= $cluster_reach} {
+        incr near
+      }
+    }
+    if {$best eq "" || $near > [lindex $best 0]} {
+      set best [list $near $x $y]
+    }
+  }
+  lassign $best near x y
+  set row_height [[[ord::get_db] findMaster sg13g2_inv_1] getHeight]
+  for {set index 0} {$index < $count} {incr index} {
+    set offset [expr {($index % 2 ? -1 : 1) * (($index + 1) / 2) * 2 * $row_height}]
+    set group "[string range $unit 2 end]_stack$index"
+    set made [spare_group $group $x [expr {$y + $offset}] $clock_net]
+    puts [format "spare_cells: group %s at (%.1f, %.1f) um, %d cells, at the register of %s with %d of its %d registers within 100 um" \
+      $group [expr {$x / double($::spare_dbu)}] [expr {($y + $offset) / double($::spare_dbu)}] $made $unit $near \
+      [llength $registers]]
+    lappend ::spare_groups $group
+  }
+}
+
 # Give each column the cells nearest its centre, above the given height
 proc spare_columns {cells centres bottom} {
   set columns [lmap centre $centres {list}]

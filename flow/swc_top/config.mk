@@ -79,10 +79,12 @@ export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/scripts/top_place_repair.tcl
 # first places
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_post_place.tcl
 
-# Spare cells: five groups at the register file, where a later change is planned, one at the memory
-# test, one at the power sequencer, and one per 1,600 cells in the band above each slice
-export SPARE_UNITS = u_regfile 5 u_mbist 1 u_power_seq 1
-export SPARE_CELLS_PER_GROUP = 1600
+# Spare cells: three groups along the register file and a stack of four at its densest registers, where
+# a later change is planned, one at the memory test, one at the power sequencer, and one per 2,000 cells
+# in the band above each slice
+export SPARE_UNITS = u_regfile 3 u_mbist 1 u_power_seq 1
+export SPARE_STACKS = u_regfile 4
+export SPARE_CELLS_PER_GROUP = 2000
 export SPARE_SUPPLY = VDD
 
 # Clock trees
