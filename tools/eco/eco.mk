@@ -12,6 +12,12 @@ ECO_BASE_DEF ?= $(TOP_RESULTS)/6_final.def
 TOP_REV2_OBJECTS := $(TOP_BUILD)/objects/ihp-sg13g2/swc_top/rev2
 ECO_SPARE_CELLS := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2
 ECO_LIB := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The patch's gates are taken within 400 um of the register that it adds, and a signal whose nearest
+# pin lies over 200 um from the gates that read it is fetched through spare buffers, one beside that
+# pin and one for every further 600 um.
+ECO_RADIUS_UM := 400
+ECO_BUFFER_UM := 200
+ECO_REPEAT_UM := 600
 ECO_FLOW = $(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) FLOW_VARIANT=rev2
 
 # Synthesize the patched RTL from its copy, with the level's own script
@@ -36,7 +42,7 @@ $(ECO_PATCH_DIR)/cells.tsv: $(ECO_PATCH_DIR)/inputs.sha256
 
 # Wire the spares into the routed base, then the stock final report and the comparison with the base
 $(ECO_DIR)/eco_inputs.sha256: FORCE
-	$(call content_stamp,,$(ECO_BASE_ODB) $(ECO_PATCH_DIR)/cells.tsv eco/rev2/connections.tsv tools/eco/func_eco.tcl \
+	$(call content_stamp,$(ECO_RADIUS_UM) $(ECO_BUFFER_UM) $(ECO_REPEAT_UM),$(ECO_BASE_ODB) $(ECO_PATCH_DIR)/cells.tsv eco/rev2/connections.tsv tools/eco/func_eco.tcl \
 		scripts/eco_compare.py flow/scripts/read_corner.tcl flow/scripts/lef_via_resistance.tcl flow/scripts/top_fastroute.tcl)
 $(ECO_DIR)/eco.stamp: $(ECO_PATCH_DIR)/cells.tsv $(ECO_DIR)/eco_inputs.sha256
 	mkdir -p $(TOP_REV2_RESULTS)
@@ -44,7 +50,8 @@ $(ECO_DIR)/eco.stamp: $(ECO_PATCH_DIR)/cells.tsv $(ECO_DIR)/eco_inputs.sha256
 	PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_VIEW_DIR=$(SLICE_VIEWS) MIN_ROUTING_LAYER=Metal2 \
 		MAX_ROUTING_LAYER=TopMetal1 ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_PATCH_CELLS=$(ECO_PATCH_DIR)/cells.tsv \
 		ECO_CONNECTIONS=eco/rev2/connections.tsv ECO_OUT_ODB=$(TOP_REV2_RESULTS)/6_1_fill.odb \
-		ECO_REPORT=$(ECO_DIR)/eco_report.tsv $(ROUTER) -threads 8 -exit tools/eco/func_eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
+		ECO_REPORT=$(ECO_DIR)/eco_report.tsv ECO_RADIUS_UM=$(ECO_RADIUS_UM) ECO_BUFFER_UM=$(ECO_BUFFER_UM) \
+		ECO_REPEAT_UM=$(ECO_REPEAT_UM) $(ROUTER) -threads 8 -exit tools/eco/func_eco.tcl > $(ECO_DIR)/eco.log 2>&1 || \
 		{ grep -E '^func_eco|Error' $(ECO_DIR)/eco.log; exit 1; }
 	grep -E '^func_eco' $(ECO_DIR)/eco.log
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc $(TOP_REV2_RESULTS)/

@@ -125,17 +125,37 @@ dict for {master list} $spares {
   puts "func_eco: [llength $list] free spares of $master"
 }
 
-# Copies of a net through buffers alone, the net itself first
+# Copies of a net through buffers and pairs of inverters, the net itself first
+# Repair builds long nets from inverter pairs, so a copy of the same sense can lie past an even number
+# of inverters.
 proc buffered_copies {net} {
+  set queue [list [list $net 0]]
+  set seen [dict create [$net getName] 0]
   set copies [list $net]
-  for {set index 0} {$index < [llength $copies]} {incr index} {
-    foreach iterm [[lindex $copies $index] getITerms] {
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] current inverted
+    foreach iterm [$current getITerms] {
       set instance [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$instance getMaster] getName]]} {
+      set master [[$instance getMaster] getName]
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set copy [[$instance findITerm X] getNet]
-      if {$copy ne "NULL" && [lsearch -exact $copies $copy] < 0} {
+      if {[string match sg13g2_buf_* $master]} {
+        set output X
+        set sense $inverted
+      } elseif {[string match sg13g2_inv_* $master]} {
+        set output Y
+        set sense [expr {!$inverted}]
+      } else {
+        continue
+      }
+      set copy [[$instance findITerm $output] getNet]
+      if {$copy eq "NULL" || [dict exists $seen [$copy getName]]} {
+        continue
+      }
+      dict set seen [$copy getName] $sense
+      lappend queue [list $copy $sense]
+      if {!$sense} {
         lappend copies $copy
       }
     }
@@ -159,15 +179,22 @@ proc center {instance} {
 }
 
 # Nearest free spare of a type to a point, taken off the free list
-proc take_spare {master point} {
+# Spares within ECO_RADIUS_UM of the register that the patch adds are taken first, so that the patch
+# stays together where its registers are and a far signal is fetched by one wire, not by several.
+proc take_spare {master point {anywhere 0}} {
   if {![dict exists $::spares $master] || [llength [dict get $::spares $master]] == 0} {
     error "func_eco: no free spare of $master is left"
   }
   lassign $point x y
+  lassign $::flop_anchor ax ay
+  set radius [expr {$::env(ECO_RADIUS_UM) * $::micron}]
   set best ""
   foreach instance [dict get $::spares $master] {
     lassign [center $instance] cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {!$anywhere && abs($cx - $ax) + abs($cy - $ay) > $radius} {
+      set distance [expr {$distance + 1e9}]
+    }
     if {$best eq "" || $distance < $best_distance} {
       set best $instance
       set best_distance $distance
@@ -228,32 +255,30 @@ dict for {port entry} $connections {
   }
 }
 
-# Nearest buffered copy of a signal to a point
-proc nearest_copy {net point} {
+# Nearest pin of a signal to a point, over the signal's buffered copies
+# A new load joins a net's existing wiring, so every pin of a copy counts, not its driver alone.
+proc nearest_pin {net point} {
   lassign $point x y
-  set best $net
-  set best_distance ""
+  set best [list $net [driver_point $net] ""]
   foreach copy [buffered_copies $net] {
-    set driver [driver_point $copy]
-    if {$driver eq ""} {
-      continue
-    }
-    set distance [expr {abs([lindex $driver 0] - $x) + abs([lindex $driver 1] - $y)}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $copy
-      set best_distance $distance
+    foreach iterm [$copy getITerms] {
+      set pin_point [center [$iterm getInst]]
+      set distance [expr {abs([lindex $pin_point 0] - $x) + abs([lindex $pin_point 1] - $y)}]
+      if {[lindex $best 2] eq "" || $distance < [lindex $best 2]} {
+        set best [list $copy $pin_point $distance]
+      }
     }
   }
   return $best
 }
 
-# Anchor each signal that the patch reads at its copy nearest the register that the patch adds
+proc nearest_copy {net point} {
+  return [lindex [nearest_pin $net $point] 0]
+}
+
+# Anchor each signal that the patch reads at its pin nearest the register that the patch adds
 dict for {port flag} $signal_ports {
-  set copy [nearest_copy [dict get $port_nets $port] $flop_anchor]
-  set driver [driver_point $copy]
-  if {$driver ne ""} {
-    dict set anchors $port $driver
-  }
+  dict set anchors $port [lindex [nearest_pin [dict get $port_nets $port] $flop_anchor] 1]
 }
 
 # Take the flip-flop nearest the register that it joins
@@ -266,18 +291,26 @@ foreach port $flop_ports {
   dict set anchors $port [center $flop]
 }
 
-# Mean point of a patch cell's neighbours: the base's cells and the other patch cells on its nets
+# Weighted mean point of a patch cell's neighbours: the base's cells and the other patch cells on its
+# nets. A gate on a data pin that the patch takes over goes beside that register, so that the old
+# driver's wire stays short.
 proc neighbour_point {name pins placed} {
+  # A gate on a data pin that the patch takes over stands beside that register alone
+  dict for {pin net} $pins {
+    if {[dict exists $::data_ports $net]} {
+      return [dict get $::anchors $net]
+    }
+  }
   set points {}
   dict for {pin net} $pins {
     if {[dict exists $::anchors $net]} {
-      lappend points [dict get $::anchors $net]
+      lappend points [list {*}[dict get $::anchors $net] 1]
     }
     if {[dict exists $placed $net]} {
       foreach entry [dict get $placed $net] {
         lassign $entry other point
         if {$other ne $name} {
-          lappend points $point
+          lappend points [list {*}$point 2]
         }
       }
     }
@@ -287,22 +320,29 @@ proc neighbour_point {name pins placed} {
   }
   set x 0
   set y 0
+  set total 0
   foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
+    lassign $point px py weight
+    set x [expr {$x + $weight * $px}]
+    set y [expr {$y + $weight * $py}]
+    incr total $weight
   }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  return [list [expr {$x / $total}] [expr {$y / $total}]]
 }
 
-# Take each gate nearest its neighbours, in the patch's order, then once more with every neighbour
-# known, so that gates taken early follow those taken after them
+# Take the gates on the data pins that the patch takes over first, then the rest in the patch's
+# order; then once more with every neighbour known, so that gates taken early follow later ones
+set data_ports [dict filter $connections script {port entry} {expr {[lindex $entry 0] in {old_d new_d}}}]
+set ordered [concat \
+  [lmap entry $patch_cells {expr {[llength [dict filter [lindex $entry 2] script {pin net} {dict exists $data_ports $net}]] ? $entry : [continue]}}] \
+  [lmap entry $patch_cells {expr {[llength [dict filter [lindex $entry 2] script {pin net} {dict exists $data_ports $net}]] ? [continue] : $entry}}]]
 set free_start $spares
 set placed [dict create]
 foreach pass {first second} {
   set spares $free_start
   set assigned [dict create]
   set taken [dict create]
-  foreach entry $patch_cells {
+  foreach entry $ordered {
     lassign $entry name master pins
     set known [expr {$pass eq "first" ? $taken : $placed}]
     set spare [take_spare $master [neighbour_point $name $pins $known]]
@@ -355,18 +395,65 @@ proc reconnect {iterm net} {
   dict set ::touched [$net getName] 1
 }
 
+# Fetch each signal that the patch reads from its nearest pin, through spare buffers from beside that
+# pin where the patch's gates stand over ECO_BUFFER_UM away, so that no base driver takes a long new wire
+set used {}
+set fetched [dict create]
+dict for {port flag} $signal_ports {
+  set readers {}
+  foreach entry $patch_cells {
+    lassign $entry name master pins
+    if {$port in [dict values $pins]} {
+      lappend readers [center [dict get $assigned $name]]
+    }
+  }
+  if {[llength $readers] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach point $readers {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set point [list [expr {$x / [llength $readers]}] [expr {$y / [llength $readers]}]]
+  lassign [nearest_pin [dict get $port_nets $port] $point] copy pin_point distance
+  if {$distance <= $::env(ECO_BUFFER_UM) * $micron} {
+    dict set fetched $port $copy
+    continue
+  }
+
+  # Chain spare buffers from the pin toward the gates, one for every ECO_REPEAT_UM of the way
+  set stages [expr {int(ceil($distance / ($::env(ECO_REPEAT_UM) * $micron)))}]
+  lassign $pin_point px py
+  lassign $point gx gy
+  set driven $copy
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set buffer [take_spare sg13g2_buf_2 [list [expr {$px + $share * ($gx - $px)}] [expr {$py + $share * ($gy - $py)}]] 1]
+    set buffered [odb::dbNet_create $block "eco_rev2_[string map {[ _ ] {}} $port]_fetched$stage"]
+    $buffer setDoNotTouch 0
+    reconnect [pin_of $buffer A] $driven
+    reconnect [pin_of $buffer X] $buffered
+    $buffer setDoNotTouch 1
+    set driven $buffered
+    lappend used [list [$buffer getName] sg13g2_buf_2 "buffer $stage of $port" {*}[center $buffer]]
+  }
+  dict set fetched $port $driven
+}
+
 # Wire each spare as its patch cell
 # The spare gates are dont_touch against the repairs, so each is freed for its wiring and held again.
-set used {}
 foreach entry $patch_cells {
   lassign $entry name master pins
   set spare [dict get $assigned $name]
   set held_spare [$spare isDoNotTouch]
   $spare setDoNotTouch 0
   dict for {pin net} $pins {
-    set target [patch_net $net]
-    if {[dict exists $signal_ports $net]} {
-      set target [nearest_copy $target [center $spare]]
+    if {[dict exists $fetched $net]} {
+      set target [dict get $fetched $net]
+    } else {
+      set target [patch_net $net]
     }
     reconnect [pin_of $spare $pin] $target
   }
