@@ -23,7 +23,7 @@ slice_running[3]	q	u_regfile.slice_running[3]
 slice_fail[3]	q	u_regfile.slice_fail[3]
 wdata_bit4	q	u_bridge.held_wdata[4]
 reset_sync2	q	u_core_reset_sync.sync2
-test_mode	pin	u_slice0/test_mode
+test_mode	pin	u_slice2/test_mode
 rst_n	port	rst_n
 rdata0_old	old_d	u_regfile.response_rdata[0]
 rdata0_new	new_d	u_regfile.response_rdata[0]

@@ -30,8 +30,13 @@ module swc_rev2_patch (
     wire bist_fail_event;
     wire read_top;
     wire read_id;
+    wire read_id_n;
     wire read_error;
     wire rst_n_sync;
+    wire rdata1_set_n;
+    wire rdata4_set_n;
+    wire rdata1_old_n;
+    wire rdata4_old_n;
 
     // Set BIST_FAIL at the edge that sets DONE, clear it by writing 1
     assign write_error = execute & execute_write & target_top & ~strobe_error & (top_index == 3'd4);
@@ -40,14 +45,45 @@ module swc_rev2_patch (
     assign bist_fail_next = bist_fail_event | (bist_fail & ~(write_error & wdata_bit4));
 
     // Read the new ID and ERROR bit 4 where revision 1 reads its top registers
-    // Revision 1's ID bit 0 is 1, so its read data there already carries the
-    // read data's synchronous reset. ERROR bit 4 takes that reset again.
+    // The read data's synchronous reset is rebuilt here from its early inputs.
     assign read_top = target_top & ~execute_write & (access_state[0] == access_state[1]);
     assign read_id = read_top & (top_index == 3'd0);
+    assign read_id_n = ~read_id;
     assign read_error = read_top & (top_index == 3'd4);
     assign rst_n_sync = test_mode ? rst_n : reset_sync2;
-    assign rdata0_new = rdata0_old & ~read_id;
-    assign rdata1_new = rdata1_old | (read_id & rdata0_old);
-    assign rdata4_new = rdata4_old | (read_error & bist_fail & rst_n_sync);
+    assign rdata1_set_n = ~(read_id & rst_n_sync);
+    assign rdata4_set_n = ~(read_error & bist_fail & rst_n_sync);
+
+    // Pass revision 1's read data through two fast gates at most
+    // The old data arrives late, behind the read data's reset, so it meets the
+    // new terms only in the last gate before each register.
+    sg13g2_mux2_1 rdata0_mux (
+        .A0 (rdata0_old),
+        .A1 (read_id_n),
+        .S  (read_id),
+        .X  (rdata0_new)
+    );
+
+    sg13g2_inv_1 rdata1_invert (
+        .A (rdata1_old),
+        .Y (rdata1_old_n)
+    );
+
+    sg13g2_nand2_1 rdata1_merge (
+        .A (rdata1_old_n),
+        .B (rdata1_set_n),
+        .Y (rdata1_new)
+    );
+
+    sg13g2_inv_1 rdata4_invert (
+        .A (rdata4_old),
+        .Y (rdata4_old_n)
+    );
+
+    sg13g2_nand2_1 rdata4_merge (
+        .A (rdata4_old_n),
+        .B (rdata4_set_n),
+        .Y (rdata4_new)
+    );
 
 endmodule
