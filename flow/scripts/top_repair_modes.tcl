@@ -11,6 +11,12 @@ set axi_outputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arr
 set_input_delay {*}$control -min -0.5 $axi_inputs
 set_output_delay {*}$control -min -0.5 $axi_outputs
 
+# Ask the vector inputs for 0.05 ns more hold
+# Flat timing over both levels takes the port budgets from the flat clock arrival, which the slices'
+# registers move from the top's own, and ps_set[1] missed hold there by 13 ps at the fast corner.
+set core [at_mean_arrival clk]
+set_input_delay {*}$core -min -0.05 [get_ports {ps_valid ps_set* ps_expect* ps_mask*}]
+
 # Hold data slews to 0.6 ns
 # Sign-off's slow corner takes the extracted capacitance 1.12 times, which costs most where weak
 # gates drive long band wires at slews of 1 ns and more.
