@@ -354,18 +354,20 @@ finish-top: $(TOP_RESULTS)/1_2_yosys.v
 # Timing ECO on the routed top
 #
 # The flat design's endpoints below the margins, timed on the sign-off command's own extraction of the
-# routed start (a slack run of each level), decide the edits. The ECO sizes cells in place, routes
-# their nets again and writes the fill stage's database, from which the stock flow's final report and
-# the GDS merge follow. The stage is redone when its inputs' content changes.
+# routed start (a slack run of each level), decide the edits. The ECO sizes cells in place toward the
+# setup margin, and stops where no size gains more, but never under the floor. It routes their nets
+# again and writes the fill stage's database, from which the stock flow's final report and the GDS
+# merge follow. The stage is redone when its inputs' content changes.
 TOP_ECO := $(TOP_BUILD)/eco
 ECO_SETUP_MARGIN := 0.05
+ECO_SETUP_FLOOR := 0.02
 ECO_HOLD_MARGIN := 0.02
 ECO_MODES := func slices_off scan_shift
 ECO_SIGNOFF_CORES ?= 4
 ECO_SCRIPTS := tools/eco/eco_endpoints.tcl tools/eco/top_eco.tcl tools/checks/flat_load.tcl tools/checks/write_netlist.tcl \
 	scripts/eco_compare.py flow/scripts/read_corner.tcl flow/scripts/lef_via_resistance.tcl flow/scripts/top_fastroute.tcl
 ECO_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_VIEW_DIR=$(SLICE_VIEWS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef
 SIGNOFF_FAST_SPEF := parasitics/fast_1p32V_m40C.spef
 
@@ -376,7 +378,7 @@ ECO_SESSION = PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) CHECK_MODE=$$mod
 	$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl
 
 $(TOP_ECO)/inputs.sha256: FORCE
-	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb \
+	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_HOLD_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb \
 		$(SLICE_BUILD)/final/swc_slice.def $(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib \
 		$(SLICE_VIEWS)/swc_slice_fast.lib constraints/swc_top.sdc constraints/swc_slice.sdc $(ECO_SCRIPTS))
 

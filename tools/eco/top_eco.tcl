@@ -187,17 +187,28 @@ puts [format "top_eco: the top's own worst setup slack %.4f ns, %d endpoints und
 # Size the cells of each path, the largest gain first, until it meets the margin
 # A change is kept only where the top's own worst slack stays within a picosecond, and no endpoint
 # that the path's cells reach loses more hold slack than it has at the fast corner.
+# Each endpoint's slack in the top alone before any size, so that a size made for one endpoint counts for
+# the others on the same path. Sizing stops at the margin, or where no size gains more; the endpoint must
+# then stand at the floor at least.
+set floor $::env(ECO_SETUP_FLOOR)
+set alone_start [dict create]
+dict for {endpoint entry} $endpoints {
+  dict set alone_start $endpoint [endpoint_slack [find_endpoint $endpoint]]
+}
 set plan {}
 foreach endpoint [lsort -command {apply {{a b} {
     expr {[dict get $::endpoints $a slack] < [dict get $::endpoints $b slack] ? -1 : 1}}}} [dict keys $endpoints]] {
   set entry [dict get $endpoints $endpoint]
   set object [find_endpoint $endpoint]
-  set need [expr {$margin - [dict get $entry slack]}]
   if {![dict exists $watch_start $endpoint]} {
     error "top_eco: no hold slack at the fast corner for $endpoint"
   }
-  set before [endpoint_slack $object]
-  puts [format "top_eco: %s needs %.4f ns; its slack in the top alone %.4f ns" $endpoint $need $before]
+  set flat [expr {[dict get $entry slack] + [endpoint_slack $object] - [dict get $alone_start $endpoint]}]
+  if {$flat >= $margin} {
+    puts [format "top_eco: %s stands at %.4f ns flat after the sizes before it" $endpoint $flat]
+    continue
+  }
+  puts [format "top_eco: %s needs %.4f ns; it stands at %.4f ns flat" $endpoint [expr {$margin - $flat}] $flat]
   set candidates [lmap name [dict get $entry instances] {
     set instance [get_cells -quiet $name]
     if {[llength $instance] == 0} {
@@ -205,8 +216,7 @@ foreach endpoint [lsort -command {apply {{a b} {
     }
     set instance
   }]
-  set gained 0.0
-  while {$gained < $need} {
+  while {$flat < $margin} {
     set best ""
     set best_slack [endpoint_slack $object]
     foreach instance $candidates {
@@ -227,14 +237,18 @@ foreach endpoint [lsort -command {apply {{a b} {
       }
     }
     if {$best eq ""} {
-      error [format "top_eco: sizing gains %.4f of the %.4f ns that %s needs" $gained $need $endpoint]
+      if {$flat < $floor} {
+        error [format "top_eco: %s stops at %.4f ns flat, under the floor of %.4f ns" $endpoint $flat $floor]
+      }
+      puts [format "top_eco: %s stops at %.4f ns flat, above the floor of %.4f ns; no size gains more" $endpoint $flat $floor]
+      break
     }
     set from [get_name [get_lib_cells -of_objects $best]]
     replace_cell $best $best_cell
     lappend plan [list [get_full_name $best] $from $best_cell]
-    set gained [expr {$best_slack - $before}]
-    puts [format "top_eco: size %s from %s to %s, %s gains %.4f ns, to %.4f ns flat" [get_full_name $best] $from \
-      $best_cell $endpoint $gained [expr {[dict get $entry slack] + $gained}]]
+    set flat [expr {[dict get $entry slack] + $best_slack - [dict get $alone_start $endpoint]}]
+    puts [format "top_eco: size %s from %s to %s, %s to %.4f ns flat" [get_full_name $best] $from $best_cell \
+      $endpoint $flat]
   }
 }
 
