@@ -360,7 +360,7 @@ finish-top: $(TOP_RESULTS)/1_2_yosys.v
 # merge follow. The stage is redone when its inputs' content changes.
 TOP_ECO := $(TOP_BUILD)/eco
 ECO_SETUP_MARGIN := 0.05
-ECO_SETUP_FLOOR := 0.02
+ECO_SETUP_FLOOR := 0.0
 ECO_HOLD_MARGIN := 0.02
 ECO_MODES := func slices_off scan_shift
 ECO_SIGNOFF_CORES ?= 4
