@@ -17,6 +17,14 @@ set_output_delay {*}$control -min -0.5 $axi_outputs
 set core [at_mean_arrival clk]
 set_input_delay {*}$core -min -0.05 [get_ports {ps_valid ps_set* ps_expect* ps_mask*}]
 
+# Ask the code outputs and the clamped scan outputs for 0.25 ns more setup
+# Flat timing takes their budgets from the flat clock arrival, which lies earlier than the top's own
+# reference register: tg_code[46] had 0.22 ns less slack flat than in the top alone, and 164 such
+# outputs missed the flat margin once the pin strip's clock came two trunk stages later.
+set_output_delay {*}$core -max [expr {4.9 + 0.25}] [get_ports tg_code*]
+set_output_delay {*}$core -max [expr {3.0 + 0.25}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
+
 # Hold data slews to 0.6 ns
 # Sign-off's slow corner takes the extracted capacitance 1.12 times, which costs most where weak
 # gates drive long band wires at slews of 1 ns and more.
