@@ -616,21 +616,26 @@ checks find them.
        (``u_regs``)
      - 288, with 16 flops
    * - ``swc_top``
-     - 15: five at the register file (``u_regfile``), one at the memory test
-       (``u_mbist``), one at the power sequencer (``u_power_seq``), and two in
-       the band above each slice
-     - 270, with 15 flops
+     - 16: three along the register file (``u_regfile``) and a stack of four at
+       its densest registers, one at the memory test (``u_mbist``), one at the
+       power sequencer (``u_power_seq``), and one or two in the band above each
+       slice
+     - 288, with 16 flops
 
 The groups follow the logic. A pin column, or the band above a slice, gets one
-group for every 1,100 (slice) or 1,600 (top) of its cells, and at least one. The
+group for every 1,100 (slice) or 2,000 (top) of its cells, and at least one. The
 named units get a fixed number, because a unit's need does not follow its size.
-The register file takes five groups, because its cells spread along most of the
-band (its request registers stand at each slice's north pins) and a change to its
-control and status registers takes about 35 gates and a flop, as revision 2 does. Each
+The register file's cells spread along most of the band, because its request
+registers stand at each slice's north pins, so three groups follow that spread.
+A change to its control and status registers takes about 40 gates and a flop, as
+revision 2 does, and gates taken from groups a few hundred microns apart drive
+their own nets too slowly for the slew limit. Four more groups are therefore
+stacked one above the other, 8 rows high, at the register of ``u_regfile`` with
+the most of its registers within 100 um. Each
 group is placed after global placement at the cell of its share of the unit or
 column that lies nearest the share's median point, and detailed placement
-legalizes it there. The spares are 1.95% of the slice's cells and 1.88% of the
-top's at global placement (run s1), within the 1% to 2% that a late fix is sized
+legalizes it there. The spares are 1.95% of the slice's cells and 2.01% of the
+top's at global placement (run k2), about the 1% to 2% that a late fix is sized
 for. The group counts follow from the placement,
 so a new netlist can change them by one or two.
 
