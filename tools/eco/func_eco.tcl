@@ -128,10 +128,10 @@ dict for {master list} $spares {
 # Copies of a net through buffers and pairs of inverters, the net itself first
 # Repair builds long nets from inverter pairs, so a copy of the same sense can lie past an even number
 # of inverters.
-proc buffered_copies {net} {
+proc buffered_copies {net {wanted 0}} {
   set queue [list [list $net 0]]
   set seen [dict create [$net getName] 0]
-  set copies [list $net]
+  set copies [expr {$wanted ? {} : [list $net]}]
   for {set index 0} {$index < [llength $queue]} {incr index} {
     lassign [lindex $queue $index] current inverted
     foreach iterm [$current getITerms] {
@@ -155,7 +155,7 @@ proc buffered_copies {net} {
       }
       dict set seen [$copy getName] $sense
       lappend queue [list $copy $sense]
-      if {!$sense} {
+      if {$sense == $wanted} {
         lappend copies $copy
       }
     }
@@ -216,7 +216,7 @@ dict for {port entry} $connections {
     q {
       set flop [register_flop $object]
       dict set port_nets $port [net_of $flop Q]
-      dict set signal_ports $port 1
+      dict set signal_ports $port 0
     }
     pin {
       lassign [split $object /] name pin
@@ -225,11 +225,34 @@ dict for {port entry} $connections {
         error "func_eco: no instance $name"
       }
       dict set port_nets $port [net_of $instance $pin]
-      dict set signal_ports $port 1
+      dict set signal_ports $port 0
     }
     port {
       dict set port_nets $port [port_buffer_net $object]
-      dict set signal_ports $port 1
+      dict set signal_ports $port 0
+    }
+    mux_of {
+      # The multiplexer that a register's output, or its inverse, enters: its output carries the
+      # selected function, inverted where the register's inverse enters it
+      set source [net_of [register_flop $object] Q]
+      set found {}
+      foreach sense {0 1} {
+        foreach copy [buffered_copies $source $sense] {
+          foreach iterm [$copy getITerms] {
+            set instance [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$instance getMaster] getName]]
+                && [[$iterm getMTerm] getName] in {A0 A1}} {
+              lappend found [list $instance $sense]
+            }
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        error "func_eco: $object enters [llength $found] multiplexers, not one"
+      }
+      lassign [lindex $found 0] mux sense
+      dict set port_nets $port [net_of $mux X]
+      dict set signal_ports $port $sense
     }
     old_d {
       set flop [register_flop $object]
@@ -257,10 +280,15 @@ dict for {port entry} $connections {
 
 # Nearest pin of a signal to a point, over the signal's buffered copies
 # A new load joins a net's existing wiring, so every pin of a copy counts, not its driver alone.
-proc nearest_pin {net point} {
+# A copy takes new loads only within the library's fanout limit of 8.
+proc nearest_pin {net point {wanted 0} {room 1}} {
   lassign $point x y
   set best [list $net [driver_point $net] ""]
-  foreach copy [buffered_copies $net] {
+  foreach copy [buffered_copies $net $wanted] {
+    set loads [llength [lmap iterm [$copy getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads + $room > 8} {
+      continue
+    }
     foreach iterm [$copy getITerms] {
       set pin_point [center [$iterm getInst]]
       set distance [expr {abs([lindex $pin_point 0] - $x) + abs([lindex $pin_point 1] - $y)}]
@@ -277,8 +305,8 @@ proc nearest_copy {net point} {
 }
 
 # Anchor each signal that the patch reads at its pin nearest the register that the patch adds
-dict for {port flag} $signal_ports {
-  dict set anchors $port [lindex [nearest_pin [dict get $port_nets $port] $flop_anchor] 1]
+dict for {port wanted} $signal_ports {
+  dict set anchors $port [lindex [nearest_pin [dict get $port_nets $port] $flop_anchor $wanted 0] 1]
 }
 
 # Take the flip-flop nearest the register that it joins
@@ -395,11 +423,68 @@ proc reconnect {iterm net} {
   dict set ::touched [$net getName] 1
 }
 
+# Drive a net on from a spare buffer near a point, or from a group's two inverters where no buffer is
+# left within ECO_BUFFER_UM of it; return the new net
+proc repeat {driven point name role} {
+  set buffers [expr {[dict exists $::spares sg13g2_buf_2] ? [dict get $::spares sg13g2_buf_2] : {}}]
+  set best_buffer ""
+  foreach instance $buffers {
+    set distance [point_distance [center $instance] $point]
+    if {$best_buffer eq "" || $distance < $best_distance} {
+      set best_buffer $instance
+      set best_distance $distance
+    }
+  }
+  if {$best_buffer ne "" && $best_distance <= $::env(ECO_BUFFER_UM) * $::micron} {
+    set stages [list [take_spare sg13g2_buf_2 $point 1] A X]
+  } else {
+    set pairs [dict create]
+    foreach instance [expr {[dict exists $::spares sg13g2_inv_1] ? [dict get $::spares sg13g2_inv_1] : {}}] {
+      dict lappend pairs [regsub {_inv[0-9]+$} [$instance getName] ""] $instance
+    }
+    set best_pair ""
+    dict for {group members} $pairs {
+      if {[llength $members] < 2} {
+        continue
+      }
+      set distance [point_distance [center [lindex $members 0]] $point]
+      if {$best_pair eq "" || $distance < $pair_distance} {
+        set best_pair [lrange $members 0 1]
+        set pair_distance $distance
+      }
+    }
+    if {$best_pair eq ""} {
+      set stages [list [take_spare sg13g2_buf_2 $point 1] A X]
+    } else {
+      foreach instance $best_pair {
+        dict set ::spares sg13g2_inv_1 [lsearch -all -inline -not -exact [dict get $::spares sg13g2_inv_1] $instance]
+      }
+      set stages [list [lindex $best_pair 0] A Y [lindex $best_pair 1] A Y]
+    }
+  }
+  set index 0
+  foreach {instance input output} $stages {
+    set net [odb::dbNet_create $::block "$name[expr {$index ? "_$index" : ""}]"]
+    $instance setDoNotTouch 0
+    reconnect [pin_of $instance $input] $driven
+    reconnect [pin_of $instance $output] $net
+    $instance setDoNotTouch 1
+    set driven $net
+    lappend ::used [list [$instance getName] [[$instance getMaster] getName] "repeater, $role" {*}[center $instance]]
+    incr index
+  }
+  return $driven
+}
+
+proc point_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 # Fetch each signal that the patch reads from its nearest pin, through spare buffers from beside that
 # pin where the patch's gates stand over ECO_BUFFER_UM away, so that no base driver takes a long new wire
 set used {}
 set fetched [dict create]
-dict for {port flag} $signal_ports {
+dict for {port wanted} $signal_ports {
   set readers {}
   foreach entry $patch_cells {
     lassign $entry name master pins
@@ -417,7 +502,24 @@ dict for {port flag} $signal_ports {
     set y [expr {$y + [lindex $point 1]}]
   }
   set point [list [expr {$x / [llength $readers]}] [expr {$y / [llength $readers]}]]
-  lassign [nearest_pin [dict get $port_nets $port] $point] copy pin_point distance
+  lassign [nearest_pin [dict get $port_nets $port] $point $wanted [llength $readers]] copy pin_point distance
+  if {$distance eq ""} {
+    # Every copy of this sense drives its fanout limit: take the nearest copy of the other sense that
+    # has room, through a spare inverter beside its pin
+    lassign [nearest_pin [dict get $port_nets $port] $point [expr {!$wanted}] 1] other pin_point distance
+    if {$distance eq ""} {
+      error "func_eco: no copy of $port of either sense has room for another load"
+    }
+    set inverter [take_spare sg13g2_inv_1 $pin_point 1]
+    set copy [odb::dbNet_create $block "eco_rev2_[string map {[ _ ] {}} $port]_inverted"]
+    $inverter setDoNotTouch 0
+    reconnect [pin_of $inverter A] $other
+    reconnect [pin_of $inverter Y] $copy
+    $inverter setDoNotTouch 1
+    lappend used [list [$inverter getName] sg13g2_inv_1 "inverter of $port" {*}[center $inverter]]
+    set pin_point [center $inverter]
+    set distance [point_distance $pin_point $point]
+  }
   if {$distance <= $::env(ECO_BUFFER_UM) * $micron} {
     dict set fetched $port $copy
     continue
@@ -430,14 +532,9 @@ dict for {port flag} $signal_ports {
   set driven $copy
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
-    set buffer [take_spare sg13g2_buf_2 [list [expr {$px + $share * ($gx - $px)}] [expr {$py + $share * ($gy - $py)}]] 1]
-    set buffered [odb::dbNet_create $block "eco_rev2_[string map {[ _ ] {}} $port]_fetched$stage"]
-    $buffer setDoNotTouch 0
-    reconnect [pin_of $buffer A] $driven
-    reconnect [pin_of $buffer X] $buffered
-    $buffer setDoNotTouch 1
-    set driven $buffered
-    lappend used [list [$buffer getName] sg13g2_buf_2 "buffer $stage of $port" {*}[center $buffer]]
+    set stage_point [list [expr {$px + $share * ($gx - $px)}] [expr {$py + $share * ($gy - $py)}]]
+    set name "eco_rev2_[string map {[ _ ] {}} $port]_fetched$stage"
+    set driven [repeat $driven $stage_point $name "stage $stage of $port"]
   }
   dict set fetched $port $driven
 }
