@@ -22,9 +22,7 @@ slice_fail[2]	q	u_regfile.slice_fail[2]
 slice_running[3]	q	u_regfile.slice_running[3]
 slice_fail[3]	q	u_regfile.slice_fail[3]
 wdata_bit4	q	u_bridge.held_wdata[4]
-reset_sync2	q	u_core_reset_sync.sync2
-test_mode	pin	u_slice2/test_mode
-rst_n	port	rst_n
+rst_n_sync	mux_of	u_core_reset_sync.sync2
 rdata0_old	old_d	u_regfile.response_rdata[0]
 rdata0_new	new_d	u_regfile.response_rdata[0]
 rdata1_old	old_d	u_regfile.response_rdata[1]

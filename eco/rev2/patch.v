@@ -12,9 +12,7 @@ module swc_rev2_patch (
     input  wire [3:0] slice_fail,
     input  wire       hist_fail,
     input  wire       wdata_bit4,
-    input  wire       test_mode,
-    input  wire       rst_n,
-    input  wire       reset_sync2,
+    input  wire       rst_n_sync,
     input  wire       bist_fail,
     input  wire       rdata0_old,
     input  wire       rdata1_old,
@@ -32,7 +30,6 @@ module swc_rev2_patch (
     wire read_id;
     wire read_id_n;
     wire read_error;
-    wire rst_n_sync;
     wire rdata1_set_n;
     wire rdata4_set_n;
     wire rdata1_old_n;
@@ -45,12 +42,11 @@ module swc_rev2_patch (
     assign bist_fail_next = bist_fail_event | (bist_fail & ~(write_error & wdata_bit4));
 
     // Read the new ID and ERROR bit 4 where revision 1 reads its top registers
-    // The read data's synchronous reset is rebuilt here from its early inputs.
+    // The read data's synchronous reset comes from revision 1's own multiplexer.
     assign read_top = target_top & ~execute_write & (access_state[0] == access_state[1]);
     assign read_id = read_top & (top_index == 3'd0);
     assign read_id_n = ~read_id;
     assign read_error = read_top & (top_index == 3'd4);
-    assign rst_n_sync = test_mode ? rst_n : reset_sync2;
     assign rdata1_set_n = ~(read_id & rst_n_sync);
     assign rdata4_set_n = ~(read_error & bist_fail & rst_n_sync);
 
