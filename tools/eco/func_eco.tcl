@@ -206,6 +206,7 @@ proc take_spare {master point {anywhere 0}} {
 
 # Resolve each port of the patch to a net of the base, or to a pin that the patch drives
 set port_nets [dict create]
+set data_driver_ports [dict create]
 set signal_ports [dict create]
 set driven_pins [dict create]
 set anchors [dict create]
@@ -253,6 +254,24 @@ dict for {port entry} $connections {
       lassign [lindex $found 0] mux sense
       dict set port_nets $port [net_of $mux X]
       dict set signal_ports $port $sense
+    }
+    driver_in {
+      # An input of the gate that drives a register's data pin, named REGISTER/PIN
+      regexp {^(.*)/([A-Z0-9]+)$} $object -> register pin
+      set flop [register_flop $register]
+      set driver ""
+      foreach iterm [[net_of $flop D] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        error "func_eco: nothing drives the data pin of $register"
+      }
+      puts "func_eco: $port is pin $pin of [$driver getName] ([[$driver getMaster] getName]), which drives $register"
+      dict set port_nets $port [net_of $driver $pin]
+      dict set anchors $port [center $flop]
+      dict set data_driver_ports $port 1
     }
     old_d {
       set flop [register_flop $object]
@@ -360,7 +379,7 @@ proc neighbour_point {name pins placed} {
 
 # Take the gates on the data pins that the patch takes over first, then the rest in the patch's
 # order; then once more with every neighbour known, so that gates taken early follow later ones
-set data_ports [dict filter $connections script {port entry} {expr {[lindex $entry 0] in {old_d new_d}}}]
+set data_ports [dict filter $connections script {port entry} {expr {[lindex $entry 0] in {old_d new_d driver_in}}}]
 set ordered [concat \
   [lmap entry $patch_cells {expr {[llength [dict filter [lindex $entry 2] script {pin net} {dict exists $data_ports $net}]] ? $entry : [continue]}}] \
   [lmap entry $patch_cells {expr {[llength [dict filter [lindex $entry 2] script {pin net} {dict exists $data_ports $net}]] ? [continue] : $entry}}]]
@@ -560,13 +579,40 @@ foreach entry $patch_cells {
 
 # Wire the flip-flop: data from the patch, reset as its neighbour, output under the register's name
 reconnect [pin_of $flop D] [patch_net $flop_data_port]
-reconnect [pin_of $flop RESET_B] $flop_reset
+set reset_root $flop_reset
+while {1} {
+  set driver ""
+  foreach iterm [$reset_root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    break
+  }
+  set reset_root [net_of $driver A]
+}
+lassign [nearest_pin $reset_root [center $flop] 0 1] reset_copy reset_point reset_distance
+if {$reset_distance eq ""} {
+  error "func_eco: no copy of the reset of $flop_register has room for another load"
+}
+reconnect [pin_of $flop RESET_B] $reset_copy
 reconnect [pin_of $flop Q] $flop_q
 lappend used [list [$flop getName] $flop_master $flop_register {*}[center $flop]]
 
-# Move the changed registers' data pins onto the patch's outputs
+# Move the changed registers' data pins onto the patch's outputs, and take off a net that this leaves
+# without a load, with its driver's output
 dict for {port iterm} $driven_pins {
+  set old [$iterm getNet]
   reconnect $iterm [patch_net $port]
+  set loads [lmap other [$old getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+  if {[llength $loads] == 0} {
+    foreach other [$old getITerms] {
+      puts "func_eco: [[$other getInst] getName] drives nothing now, its output is left open"
+      $other disconnect
+    }
+    odb::dbNet_destroy $old
+  }
 }
 
 # Hold every cell, fill included, where it stands, and route the changed nets
