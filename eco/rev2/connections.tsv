@@ -23,7 +23,9 @@ slice_running[3]	q	u_regfile.slice_running[3]
 slice_fail[3]	q	u_regfile.slice_fail[3]
 wdata_bit4	q	u_bridge.held_wdata[4]
 rst_n_sync	mux_of	u_core_reset_sync.sync2
-rdata0_old	old_d	u_regfile.response_rdata[0]
+rdata0_late	driver_in	u_regfile.response_rdata[0]/A
+rdata0_b	driver_in	u_regfile.response_rdata[0]/B
+rdata0_c	driver_in	u_regfile.response_rdata[0]/C
 rdata0_new	new_d	u_regfile.response_rdata[0]
 rdata1_old	old_d	u_regfile.response_rdata[1]
 rdata1_new	new_d	u_regfile.response_rdata[1]
