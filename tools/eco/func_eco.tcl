@@ -608,10 +608,38 @@ dict for {port iterm} $driven_pins {
   set loads [lmap other [$old getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
   if {[llength $loads] == 0} {
     foreach other [$old getITerms] {
-      puts "func_eco: [[$other getInst] getName] drives nothing now, its output is left open"
+      set dead [$other getInst]
+      puts "func_eco: [$dead getName] drives nothing now, its output is left open and its inputs tied low"
       $other disconnect
     }
     odb::dbNet_destroy $old
+
+    # Tie the dead gate's inputs to the nearest spare tie-low net with room, so that it loads no
+    # signal, the late one least of all
+    foreach iterm [$dead getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set best ""
+      foreach net [$block getNets] {
+        if {![string match spare_*_tielo*_net [$net getName]]} {
+          continue
+        }
+        set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+        if {$loads >= 8} {
+          continue
+        }
+        set distance [point_distance [driver_point $net] [center $dead]]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        error "func_eco: no spare tie-low net has room for [$dead getName]"
+      }
+      reconnect $iterm $best
+    }
   }
 }
 
