@@ -206,6 +206,7 @@ proc take_spare {master point {anywhere 0}} {
 
 # Resolve each port of the patch to a net of the base, or to a pin that the patch drives
 set port_nets [dict create]
+set moved_flops [dict create]
 set data_driver_ports [dict create]
 set signal_ports [dict create]
 set driven_pins [dict create]
@@ -282,6 +283,10 @@ dict for {port entry} $connections {
       set flop [register_flop $object]
       dict set driven_pins $port [pin_of $flop D]
       dict set anchors $port [center $flop]
+    }
+    move_flop {
+      # The register moves to a spare flop beside the gate that drives its new data
+      dict set moved_flops $port [register_flop $object]
     }
     spare_q - spare_d {
       set flop_register $object
@@ -600,10 +605,76 @@ reconnect [pin_of $flop RESET_B] $reset_copy
 reconnect [pin_of $flop Q] $flop_q
 lappend used [list [$flop getName] $flop_master $flop_register {*}[center $flop]]
 
+# Nearest spare tie-low net with room for another load
+proc spare_tie_low {point} {
+  set best ""
+  foreach net [$::block getNets] {
+    if {![string match spare_*_tielo*_net [$net getName]]} {
+      continue
+    }
+    set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
+    if {$loads >= 8} {
+      continue
+    }
+    set distance [point_distance [driver_point $net] $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "func_eco: no spare tie-low net has room for another load"
+  }
+  return $best
+}
+
+# Move a register to a spare flop beside the gate that drives its new data: the spare takes the
+# register's data, scan and reset nets and its output net, and the old flop's inputs are tied low
+dict for {port old_flop} $moved_flops {
+  set register [lindex [dict get $connections $port] 1]
+  set feeder ""
+  foreach entry $patch_cells {
+    lassign $entry name master pins
+    dict for {pin net} $pins {
+      if {[dict exists $driven_pins $net] && [[dict get $driven_pins $net] getInst] eq $old_flop} {
+        set feeder [dict get $assigned $name]
+        set data_port $net
+      }
+    }
+  }
+  if {$feeder eq ""} {
+    error "func_eco: no patch gate drives the new data of $register"
+  }
+  set new_flop [take_spare $flop_master [center $feeder] 1]
+  foreach pin {SCD SCE RESET_B Q} {
+    set net [[pin_of $old_flop $pin] getNet]
+    [pin_of $old_flop $pin] disconnect
+    reconnect [pin_of $new_flop $pin] $net
+  }
+  dict set driven_pins $data_port [pin_of $new_flop D]
+  set old_data [[pin_of $old_flop D] getNet]
+  dict set touched [$old_data getName] 1
+  [pin_of $old_flop D] disconnect
+  foreach pin {D SCD SCE RESET_B CLK} {
+    set iterm [pin_of $old_flop $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      dict set ::touched [[$iterm getNet] getName] 1
+      $iterm disconnect
+    }
+    reconnect $iterm [spare_tie_low [center $old_flop]]
+  }
+  lappend used [list [$new_flop getName] $flop_master "$register, moved from [$old_flop getName]" {*}[center $new_flop]]
+  puts "func_eco: $register moves from [$old_flop getName] to [$new_flop getName]; the old flop's inputs are tied low"
+  set moved_data($data_port) $old_data
+}
+
 # Move the changed registers' data pins onto the patch's outputs, and take off a net that this leaves
 # without a load, with its driver's output
 dict for {port iterm} $driven_pins {
   set old [$iterm getNet]
+  if {[info exists moved_data($port)]} {
+    set old $moved_data($port)
+  }
   reconnect $iterm [patch_net $port]
   set loads [lmap other [$old getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
   if {[llength $loads] == 0} {
@@ -620,25 +691,7 @@ dict for {port iterm} $driven_pins {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set best ""
-      foreach net [$block getNets] {
-        if {![string match spare_*_tielo*_net [$net getName]]} {
-          continue
-        }
-        set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
-        if {$loads >= 8} {
-          continue
-        }
-        set distance [point_distance [driver_point $net] [center $dead]]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-      if {$best eq ""} {
-        error "func_eco: no spare tie-low net has room for [$dead getName]"
-      }
-      reconnect $iterm $best
+      reconnect $iterm [spare_tie_low [center $dead]]
     }
   }
 }
