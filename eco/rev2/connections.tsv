@@ -34,3 +34,4 @@ rdata4_new	new_d	u_regfile.response_rdata[4]
 bist_fail	spare_q	u_regfile.error[4]
 bist_fail_next	spare_d	u_regfile.error[4]
 u_regfile.error[4]	spare_reset	u_regfile.error[3]
+u_regfile.response_rdata[0]	move_flop	u_regfile.response_rdata[0]
