@@ -40,7 +40,7 @@ def read_def(path):
                 connections = re.findall(r"\( (\S+) (\S+) \)", text.split("+", 1)[0])
                 nets[name] = (hashlib.sha1(routing.encode()).hexdigest(), tuple(sorted(connections)))
                 layers[name] = set(re.findall(r"(?:ROUTED|NEW) (\S+)", routing)) | \
-                    {word for word in re.findall(r"\) (\S+)", routing) if word.lower().startswith("via")}
+                    {word for word in re.findall(r"\) (\S+)", routing) if "via" in word.lower()}
     return components, nets, layers
 
 
@@ -133,8 +133,8 @@ def main():
         used = set()
         for name in rerouted:
             used |= start_layers.get(name, set()) | final_layers.get(name, set())
-        metals = sorted(layer for layer in used if not layer.lower().startswith("via"))
-        vias = sorted({re.sub(r"_.*", "", layer) for layer in used if layer.lower().startswith("via")})
+        metals = sorted(layer for layer in used if "via" not in layer.lower())
+        vias = sorted({re.sub(r"_.*", "", layer) for layer in used if "via" in layer.lower()})
         print(f"eco_compare: layers of the rerouted nets: {' '.join(metals)}; via kinds: {' '.join(vias)}")
     if failures:
         print(f"eco_compare: FAIL, {failures} unplanned changes")
