@@ -558,12 +558,36 @@ writes ``SHA256SUMS`` beside them. Check the copy you receive with
    * - ``SHA256SUMS``
      - checksums of the files above
 
-To rebuild the views, build both levels to GDS (``make final-slice finish-top``)
-and run ``make handoff``. The target stops with a message for each input that is
+To rebuild the views, build both levels to GDS and revision 2 from them
+(``make final-slice finish-top eco-top``) and run ``make handoff``. The target stops with a message for each input that is
 missing and names the target that makes it. Before it copies anything it writes
 the clamp list again and stops if it differs from the committed one, writes the
 top's views, and checks that no cell placed in the top of the GDS is empty, which
 catches a slice or memory whose layout was not merged in.
+
+Revision 2
+----------
+
+The hand-off is of register revision 2 (the interface document, section
+*Revision 2*): ``ID`` reads ``0x53574302`` and ``ERROR`` bit 4 is ``BIST_FAIL``.
+Revision 2 was made from revision 1's routed layout by a change of its wiring
+alone, with spare cells that the layout already held. Against revision 1:
+
+- No cell was added, removed, moved, turned or resized, fill cells included, and
+  the outline, ports, pins and pin order are unchanged. The abstract LEF is
+  therefore the same in everything that placement reads.
+- 47 spare cells of the top were wired in: 40 gates of the change, the
+  ``BIST_FAIL`` flop, a spare flop that takes over read-data bit 0, and five
+  inverters and buffers that carry signals to the change. One gate and one flop
+  of revision 1 were left without a load, their inputs tied low.
+- The ECO connected 102 nets. Its detailed routing changed the wiring of 265
+  nets, on Metal1 to TopMetal1 with vias Via1 to Via4 and TopVia1, so the masks
+  of those layers differ. The layers below Metal1 are revision 1's.
+- The slices are not changed.
+
+The timing views, netlist, parasitics and constraints of the hand-off are
+revision 2's. A chip that was built with revision 1's views needs them again
+for its timing, but not for its floorplan.
 
 Open items
 ----------

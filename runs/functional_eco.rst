@@ -1,0 +1,104 @@
+Revision 2 by a metal-only ECO (x1 to x12)
+===========================================
+
+Revision 2 (the interface document, section *Revision 2*) changes the ``ID``
+value and adds ``ERROR.BIST_FAIL``. It is made on the routed, signed-off top of
+release 1.2 by ``make eco-top``: the patched RTL is synthesized again as the
+reference, the patch's own logic (``eco/rev2/patch.v``) is mapped onto the
+spares' cell types, and ``tools/eco/func_eco.tcl`` wires it into the routed top
+with every cell held, routes only the changed nets, and writes the flow's variant
+``rev2``. ``scripts/eco_compare.py`` then fails on any cell that was added,
+removed, moved, turned or resized.
+
+The patch
+---------
+
+The change touches one new register and the read data of three bits. Each
+function is written from revision 1's registers, so that the patch needs no net
+that synthesis may have renamed or merged:
+
+- ``BIST_FAIL``'s next state, from ``owner``, the engines' running and fail bits,
+  the held write decode (``execute``, ``execute_write``, ``target_top``,
+  ``strobe_error``, ``top_index``) and bit 4 of the bridge's held write data;
+- the read data of bits 0, 1 and 4 (``ID`` and ``ERROR.BIST_FAIL``), from the
+  held read decode, the new register and the read data's synchronous reset,
+  rebuilt from the reset synchronizer, ``rst_n`` and ``test_mode``.
+
+Revision 1's read data arrives late, behind the read data's synchronous reset,
+whose synchronizer stands 1.3 mm west of the register file. In the base of run
+k3 the sign-off slack at the data pins of bits 0, 1 and 4 is +0.264, +1.487 and
++1.456 ns. The new terms therefore meet the old data only in the last gate
+before each register: an inverter and a NAND gate for bits 1 and 4, and for bit
+0, whose slack is smallest, one AND-OR-invert gate that takes the three inputs
+of revision 1's last NAND gate directly, with the register itself moved to the
+spare flop beside that gate. The NAND gate and the old flop are left in place
+with their outputs open and their inputs on spare tie-low nets. The read data's
+synchronous reset is taken from revision 1's own multiplexer of the reset
+synchronizer, found as the one multiplexer that the synchronizer's output enters.
+
+A signal that the patch reads is taken from its copy (through buffers and
+pairs of inverters) nearest the gates that read it, within the library's fanout
+limit of 8. A copy with no room is read through a spare inverter from a copy of
+the other sense, and a signal more than 200 um away is fetched through spare
+buffers or inverter pairs, one for every 600 um.
+
+What failed on the way
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base
+     - Result
+     - Cause and what followed
+   * - x1
+     - release 1.1's routed top with 104 spare cells added by a scratch script
+     - 36 cells and the flop wired, no routing violation; the sign-off
+       command's ``equiv``, ``rtl`` and ``structure`` passed on it
+     - The same ``equiv`` on revision 1's own layout failed, with
+       ``u_regfile.error[4]`` without a partner, so the check sees the change.
+   * - x2
+     - run sp3 (one NAND and one NOR a group)
+     - stopped: ``ODB-0369`` on a spare that is ``dont_touch``; then the
+       router's estimate of setup -9.0 ns
+     - Each spare is freed of ``dont_touch`` while it is wired. The patch took
+       gates from x = 1,990 to 5,384 um, because the groups near the register
+       file held too few two-input gates.
+   * - x3 to x6
+     - run k1 (three NAND and three NOR a group, five groups along the register
+       file)
+     - final report's setup -2.41, -0.37, -0.83 and -2.01 ns
+     - Revision 1's read data drove a wire 400 um to a spare (slew 2.0 ns); a
+       new load on ``execute_write`` cost its own path 0.7 ns; the read data met
+       two gates in series. The ECO then took each signal from its nearest
+       copy (through buffers and inverter pairs), fetched far ones through
+       spare buffers, took gates within 400 um first and put the gates on the
+       old read data beside their registers.
+   * - x7, x8
+     - run k1
+     - final report's setup -4.58 and -3.83 ns, slews up to 3.0 ns
+     - The 40 gates stood in five groups up to 450 um apart, and gates of
+       drive 1 drove the patch's own nets between them. The base got a stack
+       of four groups at the register file's densest registers (run k2).
+   * - x9
+     - run k3 (the release's base)
+     - sign-off: setup -0.182 ns at bit 0; fanout 9 on a reset buffer
+     - The gates now stood within 60 um of each other. Bit 0's multiplexer
+       cost its path 0.45 ns; the new flop's reset joined a net of 8 loads.
+       The reset now comes from a copy with room, and a copy at the fanout
+       limit is never given a load.
+   * - x10
+     - run k3
+     - sign-off: setup -0.118 ns at bit 0
+     - The AND-OR-invert gate on the last NAND gate's inputs, but the old NAND
+       gate still loaded the late net.
+   * - x11
+     - run k3
+     - sign-off: setup -0.130 ns at bit 0
+     - With the old gate's inputs tied off, the gate and its 70 um of wire
+       back to the register still cost 0.39 ns.
+   * - x12
+     - run k3
+     - sign-off ``slack``, ``electrical`` and ``equiv`` passed
+     - The register moved to the spare flop beside the gate.
