@@ -206,6 +206,7 @@ proc take_spare {master point {anywhere 0}} {
 
 # Resolve each port of the patch to a net of the base, or to a pin that the patch drives
 set port_nets [dict create]
+set renamed {}
 set moved_flops [dict create]
 set data_driver_ports [dict create]
 set signal_ports [dict create]
@@ -663,8 +664,23 @@ dict for {port old_flop} $moved_flops {
     }
     reconnect $iterm [spare_tie_low [center $old_flop]]
   }
-  lappend used [list [$new_flop getName] $flop_master "$register, moved from [$old_flop getName]" {*}[center $new_flop]]
-  puts "func_eco: $register moves from [$old_flop getName] to [$new_flop getName]; the old flop's inputs are tied low"
+  # Swap the two flops' names, so that the register keeps its name where it now stands
+  set old_name [$old_flop getName]
+  set new_name [$new_flop getName]
+  $old_flop rename eco_rev2_swap
+  $new_flop rename $old_name
+  $old_flop rename $new_name
+  lappend renamed [list $old_name $new_name]
+  foreach instance [list $old_flop $new_flop] {
+    foreach iterm [$instance getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  lappend used [list $old_name $flop_master "$register, moved from the old flop, now named $new_name" {*}[center $new_flop]]
+  puts "func_eco: $register moves to the spare flop $new_name, which takes the name $old_name; the old flop, now $new_name, has its inputs tied low"
   set moved_data($data_port) $old_data
 }
 
@@ -716,13 +732,15 @@ foreach entry $held {
   $instance setPlacementStatus $status
 }
 
-# Stop on any cell added, removed, moved, turned or resized
+# Stop on any cell added, removed, moved, turned or resized; two flops that swapped names count by
+# their places
 set end_cells [cell_states]
 set changes {}
+set swapped [concat {*}$renamed]
 dict for {name state} $start_cells {
   if {![dict exists $end_cells $name]} {
     lappend changes "$name removed"
-  } elseif {[dict get $end_cells $name] ne $state} {
+  } elseif {[dict get $end_cells $name] ne $state && $name ni $swapped} {
     lappend changes "$name changed from $state to [dict get $end_cells $name]"
   }
 }
@@ -730,6 +748,11 @@ dict for {name state} $end_cells {
   if {![dict exists $start_cells $name]} {
     lappend changes "$name added"
   }
+}
+set start_places [lsort [lmap name $swapped {dict get $start_cells $name}]]
+set end_places [lsort [lmap name $swapped {dict get $end_cells $name}]]
+if {$start_places ne $end_places} {
+  lappend changes "the renamed flops do not stand where the two flops stood"
 }
 if {[llength $changes] > 0} {
   error "func_eco: cells changed: [join [lrange $changes 0 19] {; }]"
@@ -747,6 +770,9 @@ foreach entry $used {
   lassign $entry spare master role x y
   puts $report [format "spare\t%s\t%s\t%s\t%.2f\t%.2f" $spare $master $role [expr {$x / $micron}] [expr {$y / $micron}]]
   puts [format "func_eco: spare %s (%s) at %.2f %.2f is %s" $spare $master [expr {$x / $micron}] [expr {$y / $micron}] $role]
+}
+foreach pair $renamed {
+  puts $report "rename\t[join $pair \t]"
 }
 foreach net [lsort [dict keys $touched]] {
   puts $report "net\t$net"
