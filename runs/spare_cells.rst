@@ -247,3 +247,47 @@ fails on utilization (35.1% placed, without the spares), as it did before, and
 does on r2's database. Not run: a whole sign-off of either level, and with it
 the DRC, LVS, IR, power, gate-level, equivalence and record checks, and
 ``make handoff``.
+
+The release build (k1 to k3)
+----------------------------
+
+The first trial of revision 2's change on sp3 (run x2 in
+``runs/functional_eco.rst``) found the groups near the register file too thin:
+its patch of 36 gates took 13 NOR and 11 NAND gates, one of each a group. Each
+group now holds three NAND and three NOR gates and one flop (18 cells with four
+tie-low and one tie-high cell). Runs k1 to k3 built the release's base from the
+RTL with ``make final-slice finish-top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - k1
+     - three NAND and three NOR gates a group, five groups along the register
+       file; the pin strip's registers on the third trunk buffer, since on the
+       first they arrived 0.64 ns before the band's latest (sp3's skew miss)
+     - slice built and signed off (PASS, with ``--record``), the same bytes in
+       k2 and k3; the top's timing ECO sized an inverter, which the router then
+       put one row lower, and the comparison with the start stopped the stage.
+       A size is now kept only where the larger cell fits over fillers at its
+       own origin. Flat skew 0.505 ns on the start's parasitics.
+   * - k2
+     - a stack of four groups at the register file's densest registers (79 of
+       its 352 within 100 um), after revision 2's trials x3 to x8 on k1
+     - the top's timing ECO stopped on flat hold at ``ps_set[1]``, -0.013 ns at
+       the fast corner; the repair now asks the vector inputs for 0.05 ns more
+       hold
+   * - k3
+     - the code and clamped scan outputs ask the repair for 0.25 ns more setup,
+       since flat timing gave 164 of them up to 0.22 ns less than the top alone
+       once the strip's clock came later (a try without it ended with
+       ``tg_code[74]`` at -0.015 ns flat after the ECO's sizes)
+     - the timing ECO found no endpoint under its margins and changed nothing;
+       the spare check passed on both levels
+
+In k3 the top holds 16 groups (288 cells, 16 flops), 2.01% of the cells at
+global placement, and the slice 16 groups (288 cells, 16 flops), 1.95%. Placed
+utilization without and with the spares is 51.5% and 52.3% in the slice and
+34.9% and 35.3% in the top (``scripts/check_targets.tcl``).
