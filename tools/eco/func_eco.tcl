@@ -631,6 +631,7 @@ proc spare_tie_low {point} {
 
 # Move a register to a spare flop beside the gate that drives its new data: the spare takes the
 # register's data, scan and reset nets and its output net, and the old flop's inputs are tied low
+# but for its clock, which stays on its leaf like a spare flop's
 dict for {port old_flop} $moved_flops {
   set register [lindex [dict get $connections $port] 1]
   set feeder ""
@@ -656,7 +657,7 @@ dict for {port old_flop} $moved_flops {
   set old_data [[pin_of $old_flop D] getNet]
   dict set touched [$old_data getName] 1
   [pin_of $old_flop D] disconnect
-  foreach pin {D SCD SCE RESET_B CLK} {
+  foreach pin {D SCD SCE RESET_B} {
     set iterm [pin_of $old_flop $pin]
     if {[$iterm getNet] ne "NULL"} {
       dict set ::touched [[$iterm getNet] getName] 1
@@ -680,7 +681,7 @@ dict for {port old_flop} $moved_flops {
     }
   }
   lappend used [list $old_name $flop_master "$register, moved from the old flop, now named $new_name" {*}[center $new_flop]]
-  puts "func_eco: $register moves to the spare flop $new_name, which takes the name $old_name; the old flop, now $new_name, has its inputs tied low"
+  puts "func_eco: $register moves to the spare flop $new_name, which takes the name $old_name; the old flop, now $new_name, has its inputs but its clock tied low"
   set moved_data($data_port) $old_data
 }
 
