@@ -727,9 +727,19 @@ then does the following on the routed, signed-off top:
 2. It maps the patch's logic onto the spares' cell types alone.
 3. It wires each patch cell to the free spare of its type nearest to the cells
    that the patch cell connects to, taking the flip-flop first, beside the
-   register that it joins. Each spare is found by its name and its open outputs.
+   register that it joins, and spares within 400 um of it before any other.
+   Each spare is found by its name and its open outputs. A gate on a register's
+   data pin stands beside that register. A register whose path is too short for
+   a gate 70 um away moves to the spare flop beside its gate, and the two flops
+   swap names, so that the register keeps its name. A signal is read from its
+   nearest copy with room under the fanout limit of 8, and one more than
+   200 um away is carried by spare buffers or inverter pairs, one for every
+   600 um.
 4. It routes only the nets that changed, with every cell, fill included, held in
-   place, and stops if a cell would be added, removed, moved or resized.
+   place, and stops if a cell would be added, removed, moved or resized. A gate
+   or flop of revision 1 that is left without a load keeps its place with its
+   output open and its inputs on a spare tie-low net, the clock of a flop
+   aside.
 5. It writes the final report, netlist, DEF and GDS as the flow's variant
    ``rev2``, and compares the DEF with revision 1's, so that a changed cell
    fails the step.
