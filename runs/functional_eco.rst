@@ -1,4 +1,4 @@
-Revision 2 by a metal-only ECO (x1 to x12)
+Revision 2 by a metal-only ECO (x1 to x14)
 ===========================================
 
 Revision 2 (the interface document, section *Revision 2*) changes the ``ID``
@@ -100,5 +100,59 @@ What failed on the way
        back to the register still cost 0.39 ns.
    * - x12
      - run k3
-     - sign-off ``slack``, ``electrical`` and ``equiv`` passed
-     - The register moved to the spare flop beside the gate.
+     - sign-off ``slack``, ``electrical`` and ``equiv`` passed; the whole run
+       then failed ``rtl``: bit 0 and ``u_bridge.held_rdata[0]`` differed
+     - The register moved to the spare flop beside the gate, but the RTL
+       comparison found the register by its instance name on the old flop,
+       whose inputs were tied low. The two flops now swap names, which the
+       ``[frozen]`` check accepts, since it compares cells by type and place.
+   * - x13
+     - run k3
+     - whole run passing; ``make checks-rev2`` failed the skew check on a
+       register pin without a clock
+     - The old flop's clock was tied low with its other inputs. It now stays on
+       its clock leaf, as a spare flop does.
+   * - x14
+     - run k3
+     - the release's revision 2 (run r4v in ``runs/release_1_2.rst``)
+     -
+
+Result (x14)
+------------
+
+``make eco-top`` printed every spare that it used and every net that it
+connected (``build/eco/rev2/eco_report.tsv``):
+
+- 47 spares: 40 gates of the patch (15 NAND, 13 NOR, 8 inverters and 4 AND-OR
+  gates), the ``BIST_FAIL`` flop, the spare flop that takes read-data bit 0, an
+  inverter for ``top_index[0]``, whose copies all drive 8 loads, and two
+  buffers and an inverter pair that carry bit 4 of the held write data 1.2 mm
+  from its nearest copy. All but those four repeaters stand within 60 um of each
+  other, in the register file's stack and the group beside it.
+- 103 nets connected or disconnected. The comparison of the final DEF with
+  revision 1's found 266 nets rerouted, 163 of them only because the detailed
+  router moved their wires, on Metal1 to TopMetal1 with vias Via1 to Via4 and
+  TopVia1, and no cell added, removed, moved, turned or resized; the two flops
+  that swapped names stand in each other's places. The sign-off command's
+  ``cells_moved`` counts them by name as 2 moved cells (run r4v), while its
+  ``frozen`` check, which compares cell types and places, passed.
+
+.. list-table:: Slack before and after, sign-off runs r4 and r4v
+   :header-rows: 1
+
+   * - Figure
+     - Revision 1 (r4)
+     - Revision 2 (r4v)
+   * - Setup, slow corner, every mode
+     - +0.168 ns
+     - +0.120 ns
+   * - Hold, fast corner, every mode
+     - +0.076 ns
+     - +0.076 ns
+   * - Read-data bit 0, setup
+     - +0.264 ns
+     - +0.122 ns
+   * - Flat setup and hold over both levels (c4, c4v)
+     - +0.096 and +0.037 ns
+     - +0.095 and +0.037 ns
+

@@ -126,3 +126,23 @@ rv2,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,revision 2 bench on the revision 1 
 rv3,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,scratch revision 2 RTL whose clear wins over BIST_FAIL's event: test=bist_fail FAIL on the race alone
 rv4,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,scratch bench with a four-edge first-read limit and three race offsets: test=bist_fail FAIL on both as it must
 rv5,swc_top-rev2,bench,,,,,,,,rev2_bench.rst,the 11 runs in the simulator in four states with seed 1: PASS each
+k1,swc_slice,signoff,0.982,0.000,0.037,,0,234470,,spare_cells.rst,release 1.2 slice (three NAND and three NOR gates a group): whole sign-off with --record SIGNOFF PASS; the same DEF and GDS bytes in k2 and k3
+rr3,swc_slice,signoff --release,0.982,0.000,0.037,,0,234470,,spare_cells.rst,slice of k1 with --release: SIGNOFF PASS (30 checks)
+k1,swc_top,eco,,,,,,,,spare_cells.rst,strip on the third trunk buffer; the timing ECO's sized inverter was put a row lower by the router and the comparison stopped the stage; flat skew 0.505 ns on the start's parasitics
+k2,swc_top,eco,,,-0.013,,,,,spare_cells.rst,stack of four spare groups at the register file; the timing ECO stopped on flat hold at ps_set[1] (fast)
+k2b,swc_top,eco,-0.028,,,,,,,spare_cells.rst,vector inputs ask 0.05 ns more hold: 164 code and scan outputs under the flat margin; tg_code[46] stopped at +0.023 ns and tg_code[74] at -0.015 ns after the sizes
+k3,swc_top,eco,0.050,,0.020,0,,,,spare_cells.rst,code and clamped scan outputs ask 0.25 ns more setup in repair: no flat endpoint under the margins (0.05 ns setup and 0.02 ns hold); the ECO changed nothing
+x1,swc_top,functional eco,,,,,,,,functional_eco.rst,release 1.1 top with 104 scratch spares: 36 cells wired with no routing violation; equiv rtl and structure PASS; equiv on revision 1's layout FAIL as it must
+x2,swc_top,functional eco,-9.0,,,,,,,functional_eco.rst,on sp3: ODB-0369 on a dont_touch spare; then gates spread from 1990 to 5384 um (router's estimate)
+x3,swc_top,functional eco,-2.41,,,,,,,functional_eco.rst,on k1: old read data driving 400 um to a spare (final report)
+x4,swc_top,functional eco,-0.37,,,,,,,functional_eco.rst,on k1: nearest copies and buffers; a new load on execute_write
+x5,swc_top,functional eco,-0.83,,,,,,,functional_eco.rst,on k1: two gates in series on the old read data
+x6,swc_top,functional eco,-2.01,,,,,,,functional_eco.rst,on k1: multiplexers far from their registers
+x7,swc_top,functional eco,-4.58,,,,,,,functional_eco.rst,on k1: patch spread over five groups 450 um apart
+x8,swc_top,functional eco,-3.83,,,,,,,functional_eco.rst,on k1: slews up to 3.0 ns on the patch's own nets; the base got a stack of spare groups
+x9,swc_top,signoff --only,-0.182,,,,,,,functional_eco.rst,on k3: bit 0's multiplexer 0.45 ns; fanout 9 on the new flop's reset
+x10,swc_top,signoff --only,-0.118,,,,,,,functional_eco.rst,on k3: AND-OR-invert on the last NAND gate's inputs with the old gate still loading the late net
+x11,swc_top,signoff --only,-0.130,,,,,,,functional_eco.rst,on k3: old gate tied off; gate and 70 um of wire back still 0.39 ns
+x12,swc_top,signoff --only,,,,,,,,functional_eco.rst,on k3: register moved to the spare flop beside its gate; slack electrical equiv PASS; the whole run then failed rtl on the old flop's name until the names were swapped
+x13,swc_top,signoff,,,,,,,,functional_eco.rst,on k3: the flops swap names; the whole run passed rtl and frozen; make checks-rev2 failed skew on the old flop's clock tied low
+x14,swc_top,functional eco,,,,,,,,functional_eco.rst,on k3: the old flop stays on its clock leaf; the release's revision 2 (r4v)

@@ -5,34 +5,53 @@ swc_slice,bench_fail_latency_cycles,3
 swc_slice,bench_stream_end_ns,369608
 swc_slice,bench_stream_start_ns,339518
 swc_slice,bench_vectors_per_cycle,1
-swc_slice,cell_area_um2,230797
+swc_slice,cell_area_um2,234471
 swc_slice,core_area_um2,633226
 swc_slice,die_area_um2,647741
 swc_slice,excepted_endpoints,0
 swc_slice,exceptions,6
-swc_slice,hold_slack_ns,0.065662
+swc_slice,hold_slack_ns,0.036769
 swc_slice,period_ns,7.5
-swc_slice,power_mw,7.46419
-swc_slice,setup_slack_ns,0.879809
+swc_slice,power_mw,7.90374
+swc_slice,setup_slack_ns,0.981528
 swc_slice,synth_cells,12728
 swc_slice,timed_endpoints,8652
-swc_slice,wire_length_um,674009
+swc_slice,wire_length_um,677001
 swc_top,bench_code_latency_cycles,5
 swc_top,bench_cycles,49606
 swc_top,bench_fail_latency_cycles,3
 swc_top,bench_stream_end_ns,369608
 swc_top,bench_stream_start_ns,339518
 swc_top,bench_vectors_per_cycle,1
-swc_top,cell_area_um2,310094
+swc_top,cell_area_um2,319418
 swc_top,core_area_um2,4.15714e+06
 swc_top,die_area_um2,4.18904e+06
 swc_top,excepted_endpoints,62
 swc_top,exceptions,14
-swc_top,hold_slack_ns,0.075689
+swc_top,hold_slack_ns,0.07645
 swc_top,max_delays_ns,22.5
 swc_top,period_ns,7.5
-swc_top,power_mw,49.6482
-swc_top,setup_slack_ns,0.125926
-swc_top,synth_cells,7532
+swc_top,power_mw,51.3958
+swc_top,setup_slack_ns,0.168071
+swc_top,synth_cells,7568
 swc_top,timed_endpoints,20559
-swc_top,wire_length_um,2.38072e+06
+swc_top,wire_length_um,2.35229e+06
+swc_top-rev2,bench_code_latency_cycles,5
+swc_top-rev2,bench_cycles,49754
+swc_top-rev2,bench_fail_latency_cycles,3
+swc_top-rev2,bench_stream_end_ns,370658
+swc_top-rev2,bench_stream_start_ns,340568
+swc_top-rev2,bench_vectors_per_cycle,1
+swc_top-rev2,cell_area_um2,319418
+swc_top-rev2,core_area_um2,4.15714e+06
+swc_top-rev2,die_area_um2,4.18904e+06
+swc_top-rev2,excepted_endpoints,62
+swc_top-rev2,exceptions,14
+swc_top-rev2,hold_slack_ns,0.07645
+swc_top-rev2,max_delays_ns,22.5
+swc_top-rev2,period_ns,7.5
+swc_top-rev2,power_mw,51.3723
+swc_top-rev2,setup_slack_ns,0.120131
+swc_top-rev2,synth_cells,7527
+swc_top-rev2,timed_endpoints,20564
+swc_top-rev2,wire_length_um,2.35659e+06
