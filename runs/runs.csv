@@ -146,3 +146,11 @@ x11,swc_top,signoff --only,-0.130,,,,,,,functional_eco.rst,on k3: old gate tied 
 x12,swc_top,signoff --only,,,,,,,,functional_eco.rst,on k3: register moved to the spare flop beside its gate; slack electrical equiv PASS; the whole run then failed rtl on the old flop's name until the names were swapped
 x13,swc_top,signoff,,,,,,,,functional_eco.rst,on k3: the flops swap names; the whole run passed rtl and frozen; make checks-rev2 failed skew on the old flop's clock tied low
 x14,swc_top,functional eco,,,,,,,,functional_eco.rst,on k3: the old flop stays on its clock leaf; the release's revision 2 (r4v)
+r4s,swc_slice,signoff,0.982,0.000,0.037,,0,234471,,release_1_2.rst,whole sign-off with --record of the slice of k1: SIGNOFF PASS (29 checks); IR 0.092%; 7.90 mW
+r4,swc_top,signoff,0.168,0.000,0.076,,0,319418,41.4,release_1_2.rst,whole sign-off with --record of k3 (revision 1): SIGNOFF OPEN on the die area alone (30 passed); 41.4% without the spares and 41.8% with them
+rr4,swc_top,signoff --release,0.168,0.000,0.076,,0,319418,41.4,release_1_2.rst,k3 with --release: SIGNOFF FAIL on the die area alone (31 passed; record 21 of 21)
+r4v,swc_top,signoff,0.120,0.000,0.076,,0,319418,41.4,release_1_2.rst,revision 2 whole with --record: SIGNOFF FAIL on its goal cells_moved (2 by name) and the die area (open); frozen equiv rtl bench gatesim slack electrical drc lvs pass
+c4,flat,checks,0.096,0.000,0.037,,,,,release_1_2.rst,make checks on k3: PASS; flat skew 0.561 ns on clk and 0.080 ns on ctl_clk
+c4v,flat,checks,0.095,0.000,0.037,,,,,release_1_2.rst,make checks-rev2: PASS; flat skew 0.561 ns on clk
+h4,swc_top,handoff,,,,,,,,release_1_2.rst,make handoff of revision 2: 21 files; all 11 checks pass
+q1,both,clone build,,,,,,,,release_1_2.rst,clone of 21c735d from an empty build folder to GDS of both levels and revision 2 in 1270 s; brought to 246396f; DEF and GDS equal the working tree's
