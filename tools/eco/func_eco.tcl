@@ -208,7 +208,6 @@ proc take_spare {master point {anywhere 0}} {
 set port_nets [dict create]
 set renamed {}
 set moved_flops [dict create]
-set data_driver_ports [dict create]
 set signal_ports [dict create]
 set driven_pins [dict create]
 set anchors [dict create]
@@ -273,7 +272,6 @@ dict for {port entry} $connections {
       puts "func_eco: $port is pin $pin of [$driver getName] ([[$driver getMaster] getName]), which drives $register"
       dict set port_nets $port [net_of $driver $pin]
       dict set anchors $port [center $flop]
-      dict set data_driver_ports $port 1
     }
     old_d {
       set flop [register_flop $object]
@@ -303,6 +301,11 @@ dict for {port entry} $connections {
   }
 }
 
+# Input pins that a net drives
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+}
+
 # Nearest pin of a signal to a point, over the signal's buffered copies
 # A new load joins a net's existing wiring, so every pin of a copy counts, not its driver alone.
 # A copy takes new loads only within the library's fanout limit of 8.
@@ -310,8 +313,7 @@ proc nearest_pin {net point {wanted 0} {room 1}} {
   lassign $point x y
   set best [list $net [driver_point $net] ""]
   foreach copy [buffered_copies $net $wanted] {
-    set loads [llength [lmap iterm [$copy getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
-    if {$loads + $room > 8} {
+    if {[load_count $copy] + $room > 8} {
       continue
     }
     foreach iterm [$copy getITerms] {
@@ -323,10 +325,6 @@ proc nearest_pin {net point {wanted 0} {room 1}} {
     }
   }
   return $best
-}
-
-proc nearest_copy {net point} {
-  return [lindex [nearest_pin $net $point] 0]
 }
 
 # Anchor each signal that the patch reads at its pin nearest the register that the patch adds
@@ -613,8 +611,7 @@ proc spare_tie_low {point} {
     if {![string match spare_*_tielo*_net [$net getName]]} {
       continue
     }
-    set loads [llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]
-    if {$loads >= 8} {
+    if {[load_count $net] >= 8} {
       continue
     }
     set distance [point_distance [driver_point $net] $point]
@@ -658,12 +655,7 @@ dict for {port old_flop} $moved_flops {
   dict set touched [$old_data getName] 1
   [pin_of $old_flop D] disconnect
   foreach pin {D SCD SCE RESET_B} {
-    set iterm [pin_of $old_flop $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      dict set ::touched [[$iterm getNet] getName] 1
-      $iterm disconnect
-    }
-    reconnect $iterm [spare_tie_low [center $old_flop]]
+    reconnect [pin_of $old_flop $pin] [spare_tie_low [center $old_flop]]
   }
   # Swap the two flops' names, so that the register keeps its name where it now stands
   set old_name [$old_flop getName]
@@ -693,8 +685,7 @@ dict for {port iterm} $driven_pins {
     set old $moved_data($port)
   }
   reconnect $iterm [patch_net $port]
-  set loads [lmap other [$old getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
-  if {[llength $loads] == 0} {
+  if {[load_count $old] == 0} {
     foreach other [$old getITerms] {
       set dead [$other getInst]
       puts "func_eco: [$dead getName] drives nothing now, its output is left open and its inputs tied low"
