@@ -133,9 +133,6 @@ The AXI4-Lite signals are ``axi_awaddr[16:0]``, ``axi_awprot[2:0]``,
 ``axi_arready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_rvalid`` and
 ``axi_rready``. The protection inputs are ignored.
 
-Scan chain ``2s`` and ``2s+1`` belong to slice ``s``, chains 8 and 9 to the top's
-``clk`` registers and chain 10 to its ``ctl_clk`` registers.
-
 Vector timing
 -------------
 
@@ -420,7 +417,8 @@ clamps its outputs.
      - in
      - 1
      - side
-     - slice reset from the power sequencer, active low
+     - slice reset from the power sequencer (``rst_n`` in test mode), active
+       low
    * - ``tg_sample``
      - in
      - 128
@@ -540,6 +538,53 @@ A bus write does not read it, so the memory's output and the word registered
 beside it keep the last read.
 
 While the slice reset is held, ``clk`` must rise at least four times and
-``vec_valid`` must be 0. The top meets both: the power sequencer holds the reset
-for 16 clocked cycles and accepts no vector outside ON, and in test mode the
-slice reset is ``rst_n``, which also clears the top's vector registers.
+``vec_valid`` must be 0. The top keeps ``vec_valid`` at 0 in every slice reset,
+because the power sequencer accepts no vector outside ON and ``rst_n``, which is
+the slice reset in test mode, also clears the top's vector registers. The power
+sequencer holds its reset for 16 clocked cycles, and in test mode you give the
+four edges with ``rst_n``. A slice reset that begins while ``test_mode`` is 0
+and ends while it is 1 is not held for four edges by the top. Section *Test mode*
+gives what you must do then.
+
+Test mode
+---------
+
+Scan chain ``2s`` and ``2s+1`` belong to slice ``s``, chains 8 and 9 to the top's
+``clk`` registers and chain 10 to its ``ctl_clk`` registers.
+
+While ``test_mode`` is 1 the top opens every clock gate, bypasses its reset
+synchronizers, holds every isolation clamp open and ``pwr_req`` at 1, and drives
+every slice reset from ``rst_n`` alone. The slice resets, the clamps and
+``pwr_req`` follow ``test_mode`` through gates, so they change as it rises,
+without a clock edge. The power sequencer's slice reset, isolation and power
+request are overridden, and the top does not wait for ``pwr_good``.
+
+At the entry into test mode each slice reset therefore takes the value of
+``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n`` as ``test_mode`` rises
+     - Slice resets
+   * - 0
+     - every slice held in reset, now with its clock running
+   * - 1
+     - every slice that the power sequencer holds in reset (power state OFF, for
+       example) released at once, the others unchanged
+
+A slice released at the entry can have had its reset for fewer than four edges
+of its clock (at most one when it was off, the last edge of its power-off), and it
+may have had no ``VDD_SW`` until ``pwr_req`` rose. Its state is undefined. The
+same holds for every slice reset that begins while ``test_mode`` is 0 and ends
+while it is 1. Such a reset ends as ``test_mode`` rises when ``rst_n`` is 1, and
+when you release ``rst_n`` when it was 0 at the entry.
+
+Whenever you enter test mode with a slice in reset (``rst_n`` at 0, or the power
+state OFF), you must have ``VDD_SW`` on and then hold ``rst_n`` at 0 for at least
+four rising edges of ``clk`` after ``test_mode`` has risen, before you release
+``rst_n`` or give a vector. With ``rst_n`` at 1 at the entry, you drive it to 0
+after the entry. Note that ``rst_n`` also resets the core, so its registers and
+the power state return to their reset values. A slice reset that begins while
+``test_mode`` is 1 comes from ``rst_n`` alone and must meet the four-edge rule of
+section *Slice inputs and answers* like any other.

@@ -322,8 +322,8 @@ off takes the slice reset from ``rst_n`` and releases it after the single edge
 of the power-off. The slice state is undefined until ``rst_n`` is then applied
 for four edges, which the bench does. The check leaves out a release at which
 test mode is 1 and was 0 when the reset began, and checks the four edges of the
-``rst_n`` reset that follows. The interface description says that the top always
-meets the rule. It does not at the entry into test mode.
+``rst_n`` reset that follows. The interface description said then that the top
+always meets the rule. It does not at the entry into test mode.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +430,13 @@ Open
   runs leave the check out (vv6), so the top's routed netlist is not checked
   for it.
 - The slice reset released at the entry into test mode with ``rst_n`` high
-  breaks the four-edge rule of the interface description. That release is
-  left out of the check.
+  is held for fewer than four edges. The interface description now gives the
+  tester's obligation for every slice reset that begins while ``test_mode`` is 0
+  and ends while it is 1: ``VDD_SW`` on, and ``rst_n`` held low for at least
+  four ``clk`` edges after ``test_mode`` rises. The check leaves out exactly
+  those releases. It checks the ``rst_n`` reset that follows an entry with
+  ``rst_n`` high, but not the release of a slice reset held from before the
+  entry (``rst_n`` low as ``test_mode`` rises).
 - The slice port bench runs in the mutants and coverage checks and in
   ``make slice-bench``, but not in the sign-off bench and gate-level checks,
   which run only the design's own bench. A release does not count it. Its
