@@ -99,7 +99,7 @@ Runs
      - FAIL on the four first reads and on the sweep, as it must
    * - rv5
      - the 11 runs of rv1's sources in the simulator in four states, one
-       ``poppy sim`` each with ``--seed 1``
+       simulator run each with seed 1
      - PASS, each exiting 0 with BENCH PASS
 
 rv1 found the race at an offset of 4 edges, the ON delay at 15 edges::

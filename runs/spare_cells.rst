@@ -236,7 +236,7 @@ placement, the band's tree followed it to stay balanced with the slices, and the
 strip's registers did not. The top's own sign-off figure rose the same way
 (clock skew 0.474 to 0.637 ns). This stays open.
 
-Also run on sp3 and passing: ``make equiv-slice`` (eqcheck exit 0),
+Also run on sp3 and passing: ``make equiv-slice`` (the equivalence checker exited 0),
 ``check-slice``, ``floorplan-check-slice``, ``scan-check-slice``,
 ``scan-check-routed-slice``, ``diode-check-slice``, ``outline-check-slice``,
 ``early-slice`` (lock, exceptions, constrained, sdc), ``check-sync-resets``,
