@@ -347,4 +347,19 @@ band-estimate:
 		--lef $(SLICE_VIEWS)/swc_slice.lef --top-config flow/swc_top/config.mk --limits signoff/swc_top.limits.toml \
 		--widths $(BAND_ESTIMATE_WIDTHS) --band-rows $(BAND_ESTIMATE_ROWS)
 
+# Workload power of both levels by group, from the power check of their sign-off runs (--only power will do)
+# The slice's run gives the power of each slice in the top's table, as a whole sign-off run of the top counts it.
+POWER_SLICE_RUN ?= $(SIGNOFF_OUT)/swc_slice
+POWER_TOP_RUN ?= $(SIGNOFF_OUT)/swc_top
+POWER_DIR ?= build/power_breakdown
+POWER_LEFS := --lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef --lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	--lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef --lef $(SLICE_VIEWS)/swc_slice.lef
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	rm -f $(POWER_DIR)/swc_slice.txt $(POWER_DIR)/swc_top.txt
+	python3 -B scripts/power_breakdown.py $(POWER_SLICE_RUN) $(POWER_LEFS) --output $(POWER_DIR)/swc_slice.txt
+	python3 -B scripts/power_breakdown.py $(POWER_TOP_RUN) $(POWER_LEFS) --block swc_slice=$(POWER_SLICE_RUN) \
+		--output $(POWER_DIR)/swc_top.txt
+
 include tools/eco/eco.mk
