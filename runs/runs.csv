@@ -154,3 +154,5 @@ c4,flat,checks,0.096,0.000,0.037,,,,,release_1_2.rst,make checks on k3: PASS; fl
 c4v,flat,checks,0.095,0.000,0.037,,,,,release_1_2.rst,make checks-rev2: PASS; flat skew 0.561 ns on clk
 h4,swc_top,handoff,,,,,,,,release_1_2.rst,make handoff of revision 2: 21 files; all 11 checks pass
 q1,both,clone build,,,,,,,,release_1_2.rst,clone of 21c735d from an empty build folder to GDS of both levels and revision 2 in 1270 s; brought to 246396f; DEF and GDS equal the working tree's
+pb1,swc_slice,power breakdown,,,,,,,,power_breakdown.rst,signoff --only power on the r4s layout at 716ebec: 7.904 mW; make power-breakdown: registers 4.688 mW (861 ungated 4.276); clock network 2.346; logic 0.677; delay and hold 0.107; SRAMs 0.085; 70 delay and hold cells on SRAM inputs (29 and 41)
+pb2,swc_top,power breakdown,,,,,,,,power_breakdown.rst,signoff --only power on the r4 layout at 716ebec: 19.781 mW with the slices left at 0; make power-breakdown: 51.396 mW with each slice at pb1's 7.904; slices 31.615; registers 11.076 (all ungated); clock network 5.229; logic 2.730; SRAMs 0.452; delay and hold 0.293; 323 delay and hold cells on SRAM inputs
