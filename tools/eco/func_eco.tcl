@@ -206,7 +206,6 @@ proc take_spare {master point {anywhere 0}} {
 
 # Resolve each port of the patch to a net of the base, or to a pin that the patch drives
 set port_nets [dict create]
-set renamed {}
 set moved_flops [dict create]
 set signal_ports [dict create]
 set driven_pins [dict create]
@@ -629,6 +628,8 @@ proc spare_tie_low {point} {
 # Move a register to a spare flop beside the gate that drives its new data: the spare takes the
 # register's data, scan and reset nets and its output net, and the old flop's inputs are tied low
 # but for its clock, which stays on its leaf like a spare flop's
+# Both flops keep their names, since a renamed cell counts as moved at sign-off. The revision's
+# sign-off configuration therefore lists the register as retimed for the RTL and netlist comparisons.
 dict for {port old_flop} $moved_flops {
   set register [lindex [dict get $connections $port] 1]
   set feeder ""
@@ -657,23 +658,8 @@ dict for {port old_flop} $moved_flops {
   foreach pin {D SCD SCE RESET_B} {
     reconnect [pin_of $old_flop $pin] [spare_tie_low [center $old_flop]]
   }
-  # Swap the two flops' names, so that the register keeps its name where it now stands
-  set old_name [$old_flop getName]
-  set new_name [$new_flop getName]
-  $old_flop rename eco_rev2_swap
-  $new_flop rename $old_name
-  $old_flop rename $new_name
-  lappend renamed [list $old_name $new_name]
-  foreach instance [list $old_flop $new_flop] {
-    foreach iterm [$instance getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set touched [$net getName] 1
-      }
-    }
-  }
-  lappend used [list $old_name $flop_master "$register, moved from the old flop, now named $new_name" {*}[center $new_flop]]
-  puts "func_eco: $register moves to the spare flop $new_name, which takes the name $old_name; the old flop, now $new_name, has its inputs but its clock tied low"
+  lappend used [list [$new_flop getName] $flop_master "$register, moved from [$old_flop getName]" {*}[center $new_flop]]
+  puts "func_eco: $register moves from [$old_flop getName] to the spare flop [$new_flop getName]; both keep their names, and the old flop has its inputs but its clock tied low"
   set moved_data($data_port) $old_data
 }
 
@@ -724,15 +710,13 @@ foreach entry $held {
   $instance setPlacementStatus $status
 }
 
-# Stop on any cell added, removed, moved, turned or resized; two flops that swapped names count by
-# their places
+# Stop on any cell added, removed, moved, turned or resized
 set end_cells [cell_states]
 set changes {}
-set swapped [concat {*}$renamed]
 dict for {name state} $start_cells {
   if {![dict exists $end_cells $name]} {
     lappend changes "$name removed"
-  } elseif {[dict get $end_cells $name] ne $state && $name ni $swapped} {
+  } elseif {[dict get $end_cells $name] ne $state} {
     lappend changes "$name changed from $state to [dict get $end_cells $name]"
   }
 }
@@ -740,11 +724,6 @@ dict for {name state} $end_cells {
   if {![dict exists $start_cells $name]} {
     lappend changes "$name added"
   }
-}
-set start_places [lsort [lmap name $swapped {dict get $start_cells $name}]]
-set end_places [lsort [lmap name $swapped {dict get $end_cells $name}]]
-if {$start_places ne $end_places} {
-  lappend changes "the renamed flops do not stand where the two flops stood"
 }
 if {[llength $changes] > 0} {
   error "func_eco: cells changed: [join [lrange $changes 0 19] {; }]"
@@ -762,9 +741,6 @@ foreach entry $used {
   lassign $entry spare master role x y
   puts $report [format "spare\t%s\t%s\t%s\t%.2f\t%.2f" $spare $master $role [expr {$x / $micron}] [expr {$y / $micron}]]
   puts [format "func_eco: spare %s (%s) at %.2f %.2f is %s" $spare $master [expr {$x / $micron}] [expr {$y / $micron}] $role]
-}
-foreach pair $renamed {
-  puts $report "rename\t[join $pair \t]"
 }
 foreach net [lsort [dict keys $touched]] {
   puts $report "net\t$net"
