@@ -56,7 +56,6 @@ def main():
     # Read the planned changes: sizes, or the nets that a metal-only change connects
     planned = {}
     connected = set()
-    renamed = {}
     with open(args.changes or args.metal_only) as stream:
         for line in stream:
             fields = line.rstrip("\n").split("\t")
@@ -65,9 +64,6 @@ def main():
                 planned[fields[1]] = (fields[2], fields[3])
             elif args.metal_only and fields[0] == "net":
                 connected.add(fields[1])
-            elif args.metal_only and fields[0] == "rename":
-                renamed[fields[1]] = fields[2]
-                renamed[fields[2]] = fields[1]
     if args.metal_only and not connected:
         print(f"eco_compare: FAIL no connected nets listed in {args.metal_only}")
         return 1
@@ -88,9 +84,6 @@ def main():
         masters = [entry[0] for entry in (before, after) if entry]
         if args.changes and all(fillers.match(master) for master in masters):
             filler_changes += 1
-            continue
-        if name in renamed and after == start_components.get(renamed[name]):
-            print(f"eco_compare: {name} took the name of the flop in its place, as the ECO lists")
             continue
         if name in escaped and before and after and before[1] == after[1] and \
                 (before[0], after[0]) == planned[escaped[name]]:

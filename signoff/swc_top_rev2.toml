@@ -26,6 +26,11 @@ ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[8]", "scan_out[9]"
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan, and the top's three chains are stitched by place after global placement; the RTL ties their outputs low"
 
+# Read-data bit 0 stands on a spare flop, which keeps its spare name
+[[retimed]]
+registers = ["u_regfile.response_rdata[0]"]
+reason = "revision 2 moves read-data bit 0 to the spare flop beside its new gate by wiring alone, and every cell keeps its name, so the register's flop is the spare spare_regfile_stack1_flop, while the old flop keeps the register's name with its inputs tied low and its output open"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/swc_top.sdc"]
