@@ -580,7 +580,13 @@ alone, with spare cells that the layout already held. Against revision 1:
   ``BIST_FAIL`` flop, a spare flop that takes over read-data bit 0, and five
   inverters and buffers that carry signals to the change. One gate and one flop
   of revision 1 were left without a load, their inputs tied low.
-- The ECO connected 102 nets. Its detailed routing changed the wiring of 265
+- Every instance keeps its name. Read-data bit 0 is therefore held by the spare
+  flop ``spare_regfile_stack1_flop``, while the flop named
+  ``u_regfile.response_rdata[0]$_DFF_P_`` is revision 1's, left without a load.
+  You must use the spare's name wherever your flow finds that register by its
+  instance, for example in a test pattern or a timing exception. Its output net
+  keeps the name ``u_regfile.response_rdata[0]``.
+- The ECO connected 101 nets. Its detailed routing changed the wiring of 257
   nets, on Metal1 to TopMetal1 with vias Via1 to Via4 and TopVia1, so the masks
   of those layers differ. The layers below Metal1 are revision 1's.
 - The slices are not changed.

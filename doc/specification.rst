@@ -730,8 +730,9 @@ then does the following on the routed, signed-off top:
    register that it joins, and spares within 400 um of it before any other.
    Each spare is found by its name and its open outputs. A gate on a register's
    data pin stands beside that register. A register whose path is too short for
-   a gate 70 um away moves to the spare flop beside its gate, and the two flops
-   swap names, so that the register keeps its name. A signal is read from its
+   a gate 70 um away moves to the spare flop beside its gate. Every cell keeps
+   its name, so the revision's sign-off configuration lists such a register as
+   retimed for its RTL and netlist comparisons. A signal is read from its
    nearest copy with room under the fanout limit of 8, and one more than
    200 um away is carried by spare buffers or inverter pairs, one for every
    600 um.

@@ -1,4 +1,4 @@
-Revision 2 by a metal-only ECO (x1 to x14)
+Revision 2 by a metal-only ECO (x1 to x20)
 ===========================================
 
 Revision 2 (the interface document, section *Revision 2*) changes the ``ID``
@@ -115,6 +115,12 @@ What failed on the way
    * - x14
      - run k3
      - the release's revision 2 (run r4v in ``runs/release_1_2.rst``)
+     - Run r4v failed revision 2's own goal ``cells_moved`` at 2, because the
+       sign-off command counts cells by name.
+   * - x15
+     - run k3
+     - every cell keeps its name; ``cells_moved`` 0, and ``frozen``,
+       ``equiv`` and ``rtl`` pass (runs x16 to x20 below)
      -
 
 Result (x14)
@@ -156,3 +162,88 @@ connected (``build/eco/rev2/eco_report.tsv``):
      - +0.096 and +0.037 ns
      - +0.095 and +0.037 ns
 
+Names kept (x15 to x20)
+-----------------------
+
+Run r4v counted the two flops that swapped names as 2 moved cells, since the
+sign-off command's ``cells_moved`` follows instance names. The ECO now leaves
+every name as it was. The spare flop that takes read-data bit 0,
+``spare_regfile_stack1_flop``, keeps its own name, and the old flop keeps the
+register's name, with its inputs tied low but for its clock and its output open.
+Revision 2's sign-off configuration lists ``u_regfile.response_rdata[0]`` under
+``[[retimed]]``, with that reason, so that the RTL comparison no longer pairs
+the register with the old flop by name. ``scripts/eco_compare.py`` and the
+comparison inside the ECO no longer accept renamed flops. Given a DEF made
+with the names swapped and its report without the rename rows, the script now
+fails with both flops reported as changed.
+
+The spares, the connections and the wiring are unchanged. x15 started from a
+fresh build of the release's layouts, whose revision 2 was made with the names
+swapped. Once the two flops' names are exchanged in that DEF, it equals the DEF
+of x15 byte for byte, apart from the order of the two component lines. The
+ECO's report lists 101 nets in place of 103, because the two flops' clock nets
+had changed only in the instance names that they list. The comparison with
+revision 1 found 257 nets rerouted (259 in the build before), 156 of them only
+because the detailed router moved their wires. The sign-off command counts
+253, as in r4v. The figures of x14 above (103 and 266 nets, 163 of them moved
+by the router) were not met by that fresh build, which gave 103 and 259 with
+156. A run of ``frozen``, ``placement`` and ``goals`` alone on that build gave
+``cells_moved`` 2, as r4v did.
+
+Runs x15 to x19 were made on the sources of commit ``e9b1b28``, and x20 on the
+same sources with the ``cells_moved`` row taken out of ``signoff/pending``. Each
+sign-off run had its own output folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Result
+   * - x15
+     - ``make eco-top``
+     - 47 spares used, 101 nets connected, no violation after detailed routing;
+       ``eco_compare: 257 nets rerouted, 156 of them not connected by the ECO``,
+       ``eco_compare: PASS``
+   * - x16
+     - ``signoff run signoff/swc_top_rev2.toml --only
+       frozen,goals,rtl,equiv,placement -j 8``
+     - ``placement``, ``frozen`` (``base_layers`` 0 changes), ``rtl`` (2,345
+       of 2,345 registers) and ``equiv`` (2,660 of 2,660 registers) passed,
+       with no point left unproved. ``goals``: ``cells_added``,
+       ``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0, the die
+       area open, and the three bench goals in error because this run left out
+       the bench. ``SIGNOFF FAIL swc_top-rev2 (not signed off): 4 passed;
+       failed: goals``
+   * - x17
+     - ``signoff run signoff/swc_top_rev2.toml --only gatesim -j 4``
+     - 22 of 22 runs passed, the 11 bench runs on the synthesized and on the
+       final netlist, each from three random starts and from all ones
+   * - x18
+     - ``--only rtl,equiv -j 8`` with the configuration as it stood before
+       (no ``[[retimed]]``), on the layout of x15
+     - ``rtl`` failed: ``2 of 2345 registers' next states differ from the RTL:
+       u_regfile.response_rdata[0], u_bridge.held_rdata[0]``, and
+       ``spare_regfile_stack1_flop`` had no partner. ``equiv`` passed.
+   * - x19
+     - ``make check-scan check-reset-x check-isolation-x`` with
+       ``CHECK_DIR=build/checks/rev2`` and revision 2's results, the slice's
+       routed database held as built (``make -o``)
+     - all three passed: 11 chains shifted with no mismatch, no unknown control
+       output after reset, no unknown output past the clamps
+   * - x20
+     - ``signoff run signoff/swc_top_rev2.toml --only
+       bench,frozen,placement,goals -j 8``
+     - ``goals`` OPEN, 7 of 8 passed with the die area open as listed;
+       ``cells_moved`` 0; the bench passed. ``SIGNOFF PARTIAL swc_top-rev2
+       (not signed off): 3 passed; open: goals``
+
+Run x18 shows that the declaration is what lets the RTL comparison pass, since
+the RTL's register otherwise pairs with the old flop by name. The equivalence
+check passed with or without it.
+
+A whole sign-off run of revision 2 has not been made since r4v. Its slack,
+DRC, LVS and the project's flat timing and skew checks were not run again on
+x15, whose wiring is that of the build it started from. That build's rerouted
+nets by the sign-off command's count (253) equal r4v's, but only those runs
+would show that its figures are r4v's.

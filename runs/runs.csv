@@ -154,3 +154,9 @@ c4,flat,checks,0.096,0.000,0.037,,,,,release_1_2.rst,make checks on k3: PASS; fl
 c4v,flat,checks,0.095,0.000,0.037,,,,,release_1_2.rst,make checks-rev2: PASS; flat skew 0.561 ns on clk
 h4,swc_top,handoff,,,,,,,,release_1_2.rst,make handoff of revision 2: 21 files; all 11 checks pass
 q1,both,clone build,,,,,,,,release_1_2.rst,clone of 21c735d from an empty build folder to GDS of both levels and revision 2 in 1270 s; brought to 246396f; DEF and GDS equal the working tree's
+x15,swc_top,functional eco,,,,,,,,functional_eco.rst,make eco-top at e9b1b28 on k3: every cell keeps its name; 47 spares; 101 nets connected; 257 rerouted (156 by the router alone); eco_compare PASS
+x16,swc_top,signoff --only,,,,,,319418,,functional_eco.rst,frozen goals rtl equiv placement: cells_added removed resized moved all 0; frozen rtl equiv placement PASS; goals error on the bench figures (bench not run) and die area open
+x17,swc_top,signoff --only,,,,,,,,functional_eco.rst,gatesim of revision 2 with the names kept: 22 of 22 pass
+x18,swc_top,signoff --only,,,,,,,,functional_eco.rst,rtl equiv without [[retimed]]: rtl FAIL on u_regfile.response_rdata[0] and u_bridge.held_rdata[0]; equiv PASS
+x19,flat,checks,,,,,,,,functional_eco.rst,check-scan check-reset-x check-isolation-x on revision 2 with the names kept: all pass
+x20,swc_top,signoff --only,,,,,,319418,,functional_eco.rst,bench frozen placement goals after the cells_moved row left the pending list: goals OPEN 7 of 8 with only the die area open; cells_moved 0
