@@ -123,6 +123,11 @@ to = ["u_control_reset_sync.sync1", "u_control_reset_sync.release1", "u_control_
 modes = ["func", "slices_off"]
 reason = "the control reset asserts asynchronously and enters only its synchronizer, which releases it on ctl_clk"
 
+# Workload power of the top with its four slices, 5% under release 1.2's 51.4 mW
+[[goal]]
+figure = "power_mw"
+max = 48.8
+
 # The timing ECO sizes cells of the routed top and routes their nets again; all else stays
 [frozen]
 start = "build/flow/swc_top/eco/start.def"
