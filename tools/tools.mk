@@ -347,6 +347,8 @@ grt-top: $(TOP_RESULTS)/1_2_yosys.v
 route-top: $(TOP_RESULTS)/1_2_yosys.v
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) route
 finish-top: $(TOP_RESULTS)/1_2_yosys.v
+	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) cts
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-skew CHECK_STAGE=cts
 	$(call stock_flow,swc_top,$(TOP_BUILD),$(TOP_RESULTS)) route
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/6_final.gds
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) spare-check-top

@@ -3,12 +3,19 @@
 # Included by the project checks section of the top-level Makefile.
 
 # Database of each level at the checked stage
+# The clock tree stage of the top times its built tree against the routed slice.
 ifeq ($(CHECK_STAGE),placed)
 CHECK_ODB_NAME := 3_4_place_resized.odb
+else ifeq ($(CHECK_STAGE),cts)
+CHECK_ODB_NAME := 4_cts.odb
 else
 CHECK_ODB_NAME := 6_final.odb
 endif
+ifeq ($(CHECK_STAGE),cts)
+CHECK_SLICE_ODB := $(SLICE_RESULTS)/6_final.odb
+else
 CHECK_SLICE_ODB := $(SLICE_RESULTS)/$(CHECK_ODB_NAME)
+endif
 CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
 CHECK_TOP_ODB := $(CHECK_TOP_RESULTS)/$(CHECK_ODB_NAME)
 
@@ -31,6 +38,10 @@ ifeq ($(CHECK_STAGE),placed)
 CHECK_TOP_SPEF ?= $(CHECK_DIR)/spef/swc_top.spef
 CHECK_SLICE_SPEF ?= $(CHECK_DIR)/spef/swc_slice.spef
 CHECK_CLOCKS ?= ideal
+else ifeq ($(CHECK_STAGE),cts)
+CHECK_TOP_SPEF ?= $(CHECK_DIR)/spef/swc_top.spef
+CHECK_SLICE_SPEF ?= $(SLICE_RESULTS)/6_final.spef
+CHECK_CLOCKS ?= propagated
 else
 CHECK_CLOCKS ?= propagated
 endif
@@ -80,9 +91,13 @@ FLAT_TIMING := ROUTER=$(ROUTER) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_SLI
 	CHECK_SLICE_SPEF_SLOW=$(CHECK_SLICE_SPEF_SLOW) CHECK_SLICE_SPEF_FAST=$(CHECK_SLICE_SPEF_FAST) \
 	CHECK_CLOCKS=$(CHECK_CLOCKS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) bash tools/checks/flat_timing.sh
 
-# Clock skew session: func mode at the slow corner, log written to the file named last
-CLOCK_SKEW := CHECK_MODE=func CHECK_CORNER=slow CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+# Clock skew sessions in func mode, at the slow corner and at the fast one for the memories' offset
+CLOCK_SKEW_SLOW := CHECK_MODE=func CHECK_CORNER=slow CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 	CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_SLOW) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_SLOW) \
+	CHECK_CLOCKS=$(CHECK_CLOCKS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
+	$(ROUTER) -threads 4 -exit tools/checks/clock_skew.tcl
+CLOCK_SKEW_FAST := CHECK_MODE=func CHECK_CORNER=fast CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	CHECK_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF_FAST) CHECK_SLICE_SPEF=$(CHECK_SLICE_SPEF_FAST) \
 	CHECK_CLOCKS=$(CHECK_CLOCKS) PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) \
 	$(ROUTER) -threads 4 -exit tools/checks/clock_skew.tcl
 

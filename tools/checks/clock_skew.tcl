@@ -33,6 +33,32 @@ foreach key [lsort [array names arrivals]] {
   puts "  latest at $latest_pin"
 }
 
+# Each SRAM clock pin's arrival against the earliest register that launches into its macro
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_2P_*"] {
+  set launch ""
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {[string match *CLK [get_property $pin lib_pin_name]]} continue
+    foreach cell [get_fanin -to $pin -startpoints_only -only_cells -flat] {
+      set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+      if {$clock_pin eq ""} continue
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$arrival ne "" && ($launch eq "" || $arrival < $launch)} {
+        set launch $arrival
+      }
+    }
+  }
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {![string match *CLK [get_property $pin lib_pin_name]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $launch eq ""} {
+      puts "SRAM_CLOCK_UNTIMED pin=[get_full_name $pin]"
+      continue
+    }
+    puts [format "SRAM_CLOCK pin=%s arrival=%.3f launch=%.3f offset=%.3f" [get_full_name $pin] $arrival $launch \
+      [expr {$launch - $arrival}]]
+  }
+}
+
 # Report the tool's own latency and path skew, with derates, for comparison
 report_clock_latency -digits 3
 report_clock_skew -digits 3
