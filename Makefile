@@ -253,12 +253,18 @@ check-flat-timing: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_SPEF)
 	$(FLAT_TIMING) $(CHECK_DIR)/flat_timing
 	python3 -B scripts/timing_summary.py $(CHECK_DIR)/flat_timing --parasitics "$(FLAT_PARASITICS)"
 
-# Clock skew over the top's and the slices' registers together, at the slow corner, per clock
+# Clock skew over the top's and the slices' registers together, at the slow corner, per clock, with every
+# histogram SRAM clock pin's offset at both corners
 SKEW_LIMIT_NS := 0.6
-check-skew: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF_SLOW) $(CHECK_SLICE_SPEF_SLOW)
+SRAM_CLOCK_PINS := 32
+SRAM_CLOCK_OFFSET_NS := $(shell sed -n 's/^export SRAM_CLOCK_OFFSET = //p' flow/swc_top/config.mk)
+check-skew: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(CHECK_TOP_SPEF_SLOW) $(CHECK_SLICE_SPEF_SLOW) \
+		$(CHECK_TOP_SPEF_FAST) $(CHECK_SLICE_SPEF_FAST)
 	mkdir -p $(CHECK_DIR)/skew
-	$(CLOCK_SKEW) > $(CHECK_DIR)/skew/clock_skew.log 2>&1 || tail -5 $(CHECK_DIR)/skew/clock_skew.log
-	python3 -B scripts/skew_summary.py $(CHECK_DIR)/skew/clock_skew.log --limit $(SKEW_LIMIT_NS) --clocks "$(CHECK_CLOCKS) clocks"
+	$(CLOCK_SKEW_SLOW) > $(CHECK_DIR)/skew/clock_skew.log 2>&1 || tail -5 $(CHECK_DIR)/skew/clock_skew.log
+	$(CLOCK_SKEW_FAST) > $(CHECK_DIR)/skew/clock_skew_fast.log 2>&1 || tail -5 $(CHECK_DIR)/skew/clock_skew_fast.log
+	python3 -B scripts/skew_summary.py $(CHECK_DIR)/skew/clock_skew.log --limit $(SKEW_LIMIT_NS) --clocks "$(CHECK_CLOCKS) clocks" \
+		--fast-log $(CHECK_DIR)/skew/clock_skew_fast.log --sram-pins $(SRAM_CLOCK_PINS) --sram-offset $(SRAM_CLOCK_OFFSET_NS)
 
 # Earliest, mean and latest clock arrival at the registers and memories, flat and in the top alone, func mode
 # The typical corner takes the sign-off runs' typical parasitics, or the SPEF given by hand for every corner.

@@ -50,11 +50,9 @@ foreach slice [$block getInsts] {
   place_held $block $gate $x $row_top
 }
 
-# Split the core clock's loads: the south strip hangs on the third buffer, the rest move to the band
-# The band's tree is balanced with the slices' insertion delay, while the strip's is not. On the first
-# buffer the strip's registers arrived 0.64 ns ahead of the band's latest, over the 0.6 ns skew limit;
-# two trunk stages up the channel delay them by about 0.2 ns.
-set south_tap 2
+# Split the core clock's loads between the south strip and the band
+# The band's tree is balanced with the slices' insertion delay, while the strip's subtree is not, so
+# the trunk tap of the strip's subtree is chosen from the arrivals once the tree is built.
 set port_net [[$block findBTerm clk] getNet]
 set south_loads {}
 set band_loads {}
@@ -79,16 +77,22 @@ foreach y $heights {
   [$buffer findITerm A] connect $driven
   set driven [odb::dbNet_create $block "clk_trunk${index}_out"]
   [$buffer findITerm X] connect $driven
-  if {$index == $south_tap} {
-    foreach iterm $south_loads {
-      $iterm connect $driven
-    }
-  }
   incr index
 }
 foreach iterm $band_loads {
   $iterm connect $driven
 }
+
+# Hang the strip on the first trunk buffer; its tap is moved once the tree stands
+foreach iterm $south_loads {
+  $iterm connect [$block findNet clk_trunk0_out]
+}
+
+# Take the SRAMs' clock pins onto a root of their own beside the band's, joined to the trunk after the tree
+source [file join [file dirname [info script]] sram_clock.tcl]
+sram_clock_detach $block [expr {$trunk_x + [$trunk_master getWidth] + $site_width}] $row_top
+set sram_root [$block findInst clk_sram_root]
+place_held $block $sram_root [[$sram_root getBBox] xMin] [[$sram_root getBBox] yMin]
 global_connect
 puts "top_clock_trunk: $index trunk buffers at x [expr {$trunk_x / double($dbu)}] um,\
   [llength $south_loads] loads in the south strip, [llength $band_loads] in the band"

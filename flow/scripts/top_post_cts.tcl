@@ -11,6 +11,98 @@ set ::SIGNOFF_MODE func
 read_sdc -mode func $::env(TOP_CONSTRAINTS)
 estimate_parasitics -placement
 
+# Build the SRAMs' tree from the band's root, then move it to the trunk tap that sets their planned
+# offset at the fast corner
+source $::env(TOP_SCRIPTS)/sram_clock.tcl
+set trunk_nets [list clk]
+for {set index 0} {[[ord::get_db_block] findNet clk_trunk${index}_out] ne "NULL"} {incr index} {
+  lappend trunk_nets clk_trunk${index}_out
+}
+sram_clock_tree [lindex $trunk_nets end] $::env(SRAM_CTS_ARGS)
+sram_clock_tap $trunk_nets $::env(SRAM_CLOCK_OFFSET) fast
+
+# Earliest and latest register arrival inside a slice, from its timing view at the pin's slew
+proc slice_tree_range {lib slew} {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  set range {}
+  foreach kind {min max} {
+    set pattern "timing_type : ${kind}_clock_tree_path;"
+    append pattern {\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"}
+    if {![regexp $pattern $text -> template values]} {
+      error "top_post_cts: no $kind clock tree path in $lib"
+    }
+    if {![regexp "lu_table_template\\($template\\) \\{\[^\\}\]*index_1\\(\"(\[^\"\]+)\"" $text -> index]} {
+      error "top_post_cts: no table $template in $lib"
+    }
+    set slews [split $index ,]
+    set delays [split $values ,]
+    set delay [lindex $delays end]
+    for {set step 1} {$step < [llength $slews]} {incr step} {
+      set upper [lindex $slews $step]
+      if {$slew <= $upper} {
+        set lower [lindex $slews $step-1]
+        set share [expr {($slew - $lower) / ($upper - $lower)}]
+        set delay [expr {[lindex $delays $step-1] + $share * ([lindex $delays $step] - [lindex $delays $step-1])}]
+        break
+      }
+    }
+    lappend range $delay
+  }
+  return $range
+}
+
+# Root of the strip's subtree: the load of the first trunk net beside the next trunk buffer
+set block [ord::get_db_block]
+set strip_roots {}
+foreach iterm [[$block findNet clk_trunk0_out] getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clk_trunk1"} {
+    lappend strip_roots [[$iterm getInst] getName]
+  }
+}
+if {[llength $strip_roots] != 1} {
+  error "top_post_cts: the strip's subtree has [llength $strip_roots] roots on clk_trunk0_out: $strip_roots"
+}
+
+# Flat register arrivals at the slow corner: the south strip's apart, the rest with the slices' own trees
+set slice_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+  expr {[string match u_slice? [$inst getName]] ? [[$inst getBBox] yMin] : [continue]}
+}]]
+set strip_times {}
+set other_times {}
+dict for {pin time} [dict get [::clock_arrival::sinks clk] slow] {
+  if {[string match RM_* [get_property [$pin instance] ref_name]]} {
+    continue
+  } elseif {[[[$block findInst [get_full_name [$pin instance]]] getBBox] yMax] <= $slice_bottom} {
+    lappend strip_times $time
+  } else {
+    lappend other_times $time
+  }
+}
+set slice_lib [lsearch -inline [split $::env(SLOW_LIB_FILES)] *swc_slice_slow.lib]
+foreach slice [get_cells u_slice?] {
+  set pin [get_pins [get_full_name $slice]/clk]
+  set arrival [scene_arrival $pin slow]
+  lassign [slice_tree_range $slice_lib [get_property $pin slew_max_rise]] earliest latest
+  lappend other_times [expr {$arrival + $earliest}] [expr {$arrival + $latest}]
+}
+set strip_span [list [tcl::mathfunc::min {*}$strip_times] [tcl::mathfunc::max {*}$strip_times]]
+set other_span [list [tcl::mathfunc::min {*}$other_times] [tcl::mathfunc::max {*}$other_times]]
+puts [format "top_post_cts: south strip registers %.3f to %.3f ns, the rest %.3f to %.3f ns at slow" \
+  {*}$strip_span {*}$other_span]
+
+# Put the strip's root on the trunk tap that gives the least flat skew
+proc strip_skew {strip other shift} {
+  expr {max([lindex $other 1], [lindex $strip 1] + $shift) - min([lindex $other 0], [lindex $strip 0] + $shift)}
+}
+tap_move [lindex $strip_roots 0] [net_arrivals $trunk_nets slow] [list strip_skew $strip_span $other_span] slow
+estimate_parasitics -placement
+
+# Read the constraints again, since the budgets follow the registers' mean arrival
+read_sdc -mode func $::env(TOP_CONSTRAINTS)
+estimate_parasitics -placement
+
 # Delay the control clock's tree until it meets the core clock's at the bridge
 # Both sides of the bridge then see the same edge, so neither setup nor hold is spent on skew.
 proc bridge_latency {clock} {

@@ -97,7 +97,11 @@ export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/swc_top.sdc
-# The histogram memories' inputs want about 1.05 ns of hold at the slow corner.
+# The histogram memories' clock pins take their own tree, tapped from the trunk where they arrive
+# SRAM_CLOCK_OFFSET ahead of the registers that launch into them at the fast corner. Their inputs want
+# 0.35 to 0.40 ns of hold there, and the offset adds the unshared branches' derate and the hold margin.
+export SRAM_CLOCK_OFFSET = 0.55
+export SRAM_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.03
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
