@@ -441,8 +441,11 @@ Test
 ----
 
 Scan is full. Every register is a scan flip-flop, and every clock gate is
-``sg13g2_slgcp_1`` behind ``swc_clock_gate`` with its test enable tied to
-``test_mode``. Chains never cross a power domain or a clock: two per slice, two in
+``sg13g2_slgcp_1``. The gates of the RTL stand behind ``swc_clock_gate`` with
+their test enable tied to ``test_mode``. The slice's synthesis adds gates on
+register enables (``clockgate$_N``, 37 in a slice), whose test enable is
+``scan_en``, so that they open while the chains shift and act on their enables
+in capture. Chains never cross a power domain or a clock: two per slice, two in
 the top on ``clk`` and one on ``ctl_clk``, 11 in all. No chain ends on the first
 stage of a synchronizer.
 
@@ -452,10 +455,12 @@ at 1, with gates in the top on ``VDD``. Shifting the sequencer's own registers t
 never clamps a slice chain, resets a slice or switches the rail. Scan runs with
 ``VDD_SW`` on.
 
-SRAM inputs are driven from registers. Their hold time (about 1.05 ns at the slow
-corner and 0.40 ns at the fast one) is met by delay cells that the layout's hold
-repair inserts. SRAM outputs are registered next to the macro, because read data
-arrives 5.3 ns after the clock at the slow corner.
+SRAM inputs are driven from registers. The histogram SRAMs want 0.85 to 1.09 ns
+of hold on their inputs at the slow corner and 0.35 to 0.40 ns at the fast one.
+Their clock pins take the clock ahead of the registers that launch into them (see
+*Clocking and port budgets*), so the layout's hold repair adds little there. SRAM
+outputs are registered next to the macro, because read data arrives 5.3 ns after
+the clock at the slow corner.
 
 Floorplan
 ---------
@@ -665,6 +670,24 @@ slice's clock pin at the centre of its north edge. Each slice builds its own tre
 from that pin, and the top's tree is balanced against the slices' insertion
 delay, which it takes from their timing views. ``ctl_clk`` clocks only the AXI
 block at the west end and is balanced against ``clk`` at the crossings.
+
+The 32 clock pins of the histogram SRAMs (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``
+and ``B_BIST_CLK`` of each) have a tree of their own. It is built after the
+registers' tree and tapped from the trunk at the stage where the SRAM pins arrive
+a planned macro clock latency of -0.55 ns at the fast corner against the earliest
+register that launches into the macro. That offset covers the SRAMs' hold demand
+at the fast corner (0.35 to 0.40 ns), the derate on the branches that launch and
+capture do not share (about 0.08 ns) and the hold repair's margin of 0.1 ns. The
+tree scales by about 2.2 from the fast corner to the slow one, so the offset is
+about 1.2 ns there. Setup of the register-to-SRAM paths loses the offset, and the
+read-data registers gain it.
+
+The south strip's registers hang on their own subtree, whose trunk tap is chosen
+from the arrivals once the tree is built, for the least flat skew over the
+registers of both levels. The flat skew (limit 0.6 ns) is checked right after the
+clock tree stage, on the placed top with the routed slices, and the flow stops
+there if it fails. The check also lists every SRAM clock pin's arrival and its
+offset against the planned one.
 
 Port budgets count from the mean clock arrival at the registers, so the common
 insertion delay is not charged to either side. The slice's budgets follow from
