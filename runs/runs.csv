@@ -154,3 +154,4 @@ c4,flat,checks,0.096,0.000,0.037,,,,,release_1_2.rst,make checks on k3: PASS; fl
 c4v,flat,checks,0.095,0.000,0.037,,,,,release_1_2.rst,make checks-rev2: PASS; flat skew 0.561 ns on clk
 h4,swc_top,handoff,,,,,,,,release_1_2.rst,make handoff of revision 2: 21 files; all 11 checks pass
 q1,both,clone build,,,,,,,,release_1_2.rst,clone of 21c735d from an empty build folder to GDS of both levels and revision 2 in 1270 s; brought to 246396f; DEF and GDS equal the working tree's
+t35,swc_top,5_1_grt failed,,,,8348,not routed,,,top_band_attempts.rst,band of 16 rows on the memories' own clock tree (dadf513); 698 nets must leave the band under u_hist2_1 across 571 tracks; 85 with no register within four cells and none through a delay cell

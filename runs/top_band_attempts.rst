@@ -418,3 +418,97 @@ No floorplan, placement or routing of these outlines was run. The cell area of a
 narrower die was taken as r2's and not estimated on its own, and the slice with
 stacked window memories was not laid out. In such a stack the upper memory's
 pins, on its south edge, face the lower memory across their 20 um of halos.
+
+Sixteen rows with the memories' own clock tree (t35)
+----------------------------------------------------
+
+The histogram memories' clock pins now take a tree of their own, tapped from the
+trunk ahead of the registers that launch into them, so that the hold repair need
+not delay the memories' inputs. Run t35 takes a band of 16 rows
+(60.48 um) to global routing on this clock tree, at commit ``dadf513``, whose
+layout settings differ from release 1.2's only in the memories' tree. The band
+height was given on the command line alone, and the committed settings keep 20
+rows::
+
+   make grt-top BAND_HEIGHT=60.48 NUM_CORES=4 SYNTH_THREADS=4
+   make congestion-top CUT_AREA="4341.6 14.4 5032.8 460.8"
+
+The die came out 6,830.88 by 598.13 um. The clock tree stage finished on this
+floorplan. It put every memory clock pin 0.561 to 0.581 ns ahead of its launching
+registers at the fast corner (0.55 ns planned), and its repair added 786 hold
+buffers and ended at +0.03 ns of setup and +0.10 ns of hold on estimated
+parasitics. The flat skew check was not run, because ``grt-top`` does not call
+it. Global routing failed::
+
+   Total  874075  377019  43.13%  6 / 7 / 8348
+   Tightest area (4348.8, 460.8) (4377.6, 489.6) um: 186% of what detailed
+   routing can fill; 12.0% of the die is above 100%.
+   698 nets must cross the edge of the area from (4341.6, 14.4) to
+   (5032.8, 460.8) um, but at these settings the router counts 571 tracks
+   across it
+
+Metal3 carries 4,881 of the overflow, TopMetal1 1,974 and Metal5 1,175. The
+picture is the target's, drawn at the 1,600-pixel width of the others.
+
+.. image:: images/t35_congestion.png
+   :alt: Overflow of run t35: red under the six inner histogram memories, most under u_hist1_0 and u_hist2_1
+
+The area is the one that the router names, the band under ``u_hist2_1`` from
+the same x range as in t23, and it ends on the routing grid's line above the
+memory's south edge (460.8 um here, 446.4 um at 12 rows). The nets were grouped
+as in t23, in this order: the memory test, the register file, the histogram
+update and the memories, the vector pipeline, and then the signal nets with no
+register, memory, slice or port within four cells at either end. The target
+prints the 40 largest groups, so the 22 nets in smaller groups were sorted from a
+full listing of the same script. Sorting the 40 printed groups alone, with the
+rest under Other, gives 313, 174, 70, 20, 85 and 35. The script finds 697 nets
+leaving the area, one fewer than the router.
+
+.. list-table:: Nets leaving the band under ``u_hist2_1``
+   :header-rows: 1
+
+   * - Ends
+     - t23, 12 rows
+     - t35, 16 rows
+   * - Histogram update and the memories
+     - 324
+     - 317
+   * - Register file and bridge
+     - 157
+     - 177
+   * - Memory test
+     - 69
+     - 76
+   * - Vector pipeline
+     - 22
+     - 21
+   * - Repair buffer and delay chains, with no register within four cells
+     - 126
+     - 85
+   * - Other, with three clock-tree nets that have no register within four cells
+     - 42
+     - 21
+   * - Router's count, and its tracks across the area
+     - 739 / 452
+     - 698 / 571
+
+None of the 85 nets in the chain group now passes through a delay cell or a hold
+buffer. A query of the same database finds 77 of them driven by cells that the
+timing repair added when it rebuffered nets (mostly inverters), three by slew
+repair buffers, and the rest by a fanout buffer, three gates and a spare cell's
+tie. Of all 697 nets, three connect to a delay cell and none of them leads through
+buffers to a memory pin. Over the whole die, 9 of the 2,464 histogram memory input
+pins are driven by a delay cell, four of them by hold buffers. The t23 record does
+not say how many of its 126 nets were delay chains.
+
+Sixteen rows still do not route. The overflow is about a third of t23's at 12
+rows and a little above that of t29 (16 rows with attempts 1 and 2, 6,557), and
+the 698 nets that must leave the band under ``u_hist2_1`` lie within the 690 to
+740 of every band tried. Taking the delay cells off the memory inputs therefore
+did not lower the count that sets the band's height. The shortfall of 127 tracks
+is about four rows at 30 tracks a row, which agrees with the 20-row band that just
+fits, and the band stays at 20 rows.
+
+Before the top's stages, the make target ran the slice's layout stages again,
+because the memories' new clock script is among the slice's layout inputs. The
+slice's DEF, GDS, timing views and abstract came out byte for byte as before.
