@@ -162,3 +162,4 @@ x17,swc_top,signoff --only,,,,,,,,functional_eco.rst,gatesim of revision 2 with 
 x18,swc_top,signoff --only,,,,,,,,functional_eco.rst,rtl equiv without [[retimed]]: rtl FAIL on u_regfile.response_rdata[0] and u_bridge.held_rdata[0]; equiv PASS
 x19,flat,checks,,,,,,,,functional_eco.rst,check-scan check-reset-x check-isolation-x on revision 2 with the names kept: all pass
 x20,swc_top,signoff --only,,,,,,319418,,functional_eco.rst,bench frozen placement goals after the cells_moved row left the pending list: goals OPEN 7 of 8 with only the die area open; cells_moved 0
+t35,swc_top,5_1_grt failed,,,,8348,not routed,,,top_band_attempts.rst,band of 16 rows on the memories' own clock tree (dadf513); 698 nets must leave the band under u_hist2_1 across 571 tracks; 85 with no register within four cells and none through a delay cell
