@@ -81,9 +81,12 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 # Setup and hold are repaired after the constraints are read again behind the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
-# The window memories' inputs need about 1 ns of hold at the slow corner. The margin covers the change
-# from estimated to extracted wires there.
-export HOLD_SLACK_MARGIN = 0.1
+# The window memories' inputs need about 1 ns of hold at the slow corner, and their hold slack fell by up
+# to 0.063 ns from estimated to extracted wires in release 1.2, against 0.02 ns at the ports. Their inputs
+# are therefore repaired to MEMORY_HOLD_MARGIN and every other end to HOLD_SLACK_MARGIN. The hold cells
+# that the wider margin gave the sample inputs drew 0.1 mW in the workload.
+export HOLD_SLACK_MARGIN = 0.05
+export MEMORY_HOLD_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
