@@ -68,19 +68,25 @@ export SPARE_CELLS_PER_GROUP = 1100
 export SPARE_SUPPLY = VDD_SW
 
 # Clock tree
-# Clusters of 8 keep the leaves within the library's fanout limit of 8. Buffers stand at most 160 um
-# apart (just over 40 rows) on the run down from the north pin. Skew is bounded at 0.2 ns, so that the
-# top keeps 0.4 ns of the 0.6 ns flat limit for its trunk and the slices' gates.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 160 \
-	-max_skew 0.2 -repair_clock_nets
+# Clusters of 8 keep the leaves within the library's fanout limit of 8. Skew is bounded at 0.2 ns, so
+# that the top keeps 0.4 ns of the 0.6 ns flat limit for its trunk and the slices' gates.
+# The tree is most of the slice's power after the registers, so its leaves are sg13g2_buf_2 aiming at a
+# slew of 0.1 ns at slow, well inside the clock slew limit, with clusters up to 80 um across. Buffers
+# stand up to 300 um apart on the run down from the north pin. At 160 um that run took 16 levels of
+# buffers, and the tree drew 2.3 mW of the slice's 7.9 mW in the workload.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -sink_clustering_buffer sg13g2_buf_2 \
+	-max_slew 0.1 -distance_between_buffers 300 -max_skew 0.2 -repair_clock_nets
 # The spare flops leave the clock while the tree is built and join its leaves after it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 # Setup and hold are repaired after the constraints are read again behind the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/cts_repair.tcl
-# The window memories' inputs need about 1 ns of hold at the slow corner. The margin covers the change
-# from estimated to extracted wires there.
-export HOLD_SLACK_MARGIN = 0.1
+# The window memories' inputs need about 1 ns of hold at the slow corner, and their hold slack fell by up
+# to 0.063 ns from estimated to extracted wires in release 1.2, against 0.02 ns at the ports. Their inputs
+# are therefore repaired to MEMORY_HOLD_MARGIN and every other end to HOLD_SLACK_MARGIN. The hold cells
+# that the wider margin gave the sample inputs drew 0.1 mW in the workload.
+export HOLD_SLACK_MARGIN = 0.05
+export MEMORY_HOLD_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
