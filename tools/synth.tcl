@@ -48,11 +48,6 @@ set_keep_registers
 set_design_rules -same_polarity -no_loops
 set_thread_count $::env(SYNTH_THREADS)
 
-# Gate the slice's clock on register enables, with the test enable of the library's gate
-if {$level eq "swc_slice"} {
-  set_clock_gating -cells sg13g2_slgcp_1
-}
-
 # Keep each module apart for a count by unit only
 if {$units eq "units"} {
   set_keep_hierarchy -all
