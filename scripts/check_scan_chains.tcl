@@ -130,7 +130,6 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 # Hold scan_en to a buffer tree that reaches every scan enable pin unchanged, with at most 8 loads a net
 set tree_nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set enables 0
-set gate_enables {}
 while {[llength $tree_nets]} {
   set tree_nets [lassign $tree_nets item]
   lassign $item net parity
@@ -146,8 +145,6 @@ while {[llength $tree_nets]} {
       lappend tree_nets [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
     } elseif {[[$iterm getMTerm] getName] eq "SCE" && [$inst findITerm SCD] ne "NULL" && !$parity} {
       incr enables
-    } elseif {[[$iterm getMTerm] getName] eq "SCE" && [string match *slgcp* [[$inst getMaster] getName]] && !$parity} {
-      lappend gate_enables $iterm
     } else {
       lappend failures "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] with inversion $parity"
     }
@@ -158,22 +155,18 @@ if {$enables != $total} {
   lappend failures "scan_en reaches $enables of $total scan enable pins"
 }
 
-# Hold every clock gate's test enable to test_mode, or to scan_en for the gates that synthesis added
+# Hold every clock gate's test enable to test_mode
 lassign [reached [[$block findBTerm test_mode] getNet]] pins ports
 set test_pins [lmap item $pins {expr {[lindex $item 1] ? [continue] : [lindex $item 0]}}]
 set gated 0
-set by_scan_en 0
 foreach inst [$block getInsts] {
   if {![string match *slgcp* [[$inst getMaster] getName]]} continue
   incr gated
-  set test_enable [$inst findITerm SCE]
-  if {[lsearch -exact $gate_enables $test_enable] >= 0} {
-    incr by_scan_en
-  } elseif {[lsearch -exact $test_pins $test_enable] < 0} {
-    lappend failures "clock gate [$inst getName] has its test enable on neither test_mode nor scan_en"
+  if {[lsearch -exact $test_pins [$inst findITerm SCE]] < 0} {
+    lappend failures "clock gate [$inst getName] has its test enable off test_mode"
   }
 }
-puts "scan: $gated clock gates checked, [expr {$gated - $by_scan_en}] opened by test_mode and $by_scan_en by scan_en"
+puts "scan: $gated clock gates checked"
 
 # Report and fail
 foreach failure $failures {

@@ -48,29 +48,3 @@ foreach inst [$block getInsts] {
     error "scan_swap.tcl: [$inst getName] is still a plain flop"
   }
 }
-
-# Open the clock gates that synthesis added while scan_en shifts
-# Synthesis ties their test enable low; the gates of the source keep theirs.
-set opened 0
-set gates [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? $inst : [continue]}
-}]
-foreach inst $gates {
-  set test_enable [$inst findITerm SCE]
-  set tie_net [$test_enable getNet]
-  set tie ""
-  foreach iterm [$tie_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tielo* [[[$iterm getInst] getMaster] getName]]} {
-      set tie [$iterm getInst]
-    }
-  }
-  if {$tie eq ""} continue
-  $test_enable disconnect
-  $test_enable connect $scan_enable
-  if {[llength [$tie_net getITerms]] == 1} {
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
-  }
-  incr opened
-}
-puts "scan_swap: $opened clock gates of synthesis opened by scan_en"
