@@ -441,11 +441,8 @@ Test
 ----
 
 Scan is full. Every register is a scan flip-flop, and every clock gate is
-``sg13g2_slgcp_1``. The gates of the RTL stand behind ``swc_clock_gate`` with
-their test enable tied to ``test_mode``. The slice's synthesis adds gates on
-register enables (``clockgate$_N``, 37 in a slice), whose test enable is
-``scan_en``, so that they open while the chains shift and act on their enables
-in capture. Chains never cross a power domain or a clock: two per slice, two in
+``sg13g2_slgcp_1`` behind ``swc_clock_gate`` with its test enable tied to
+``test_mode``. Chains never cross a power domain or a clock: two per slice, two in
 the top on ``clk`` and one on ``ctl_clk``, 11 in all. No chain ends on the first
 stage of a synchronizer.
 
