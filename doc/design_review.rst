@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by engineers who had no part in it and
 who were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the plan
-added DR12 to DR15. The table gives each finding, the change it led to, and the
+added DR12 to DR15, and a review of the plan's revision after release 1.2 added
+DR16 to DR20. The table gives each finding, the change it led to, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -180,3 +181,59 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        synchronized ``pwr_good`` low before raising ``pwr_req``.
      - Bench run ``test=resets`` (ten-cycle core reset with the slices on and
        the card slow to drop ``pwr_good``, then power-on).
+   * - DR16
+     - high
+     - The delay cells do not set the band. A hold chain stands in series
+       between its register and the SRAM pin, so removing it turns a crossing
+       chain net into a crossing register net. Of the 739 nets leaving the band
+       under ``u_hist2_1`` at 12 rows (run t23), 126 were repair chains, and
+       without them 613 nets would still need 18 rows, against 13 for the
+       outline goal.
+     - The SRAM clock revision is a power and area recovery on the 20-row
+       band, with no outline aim.
+     - Run t35: a 16-row band on the SRAMs' own clock tree fails global routing
+       (overflow 8,348) with 698 nets leaving the band under ``u_hist2_1``
+       across 571 tracks, none of them through a delay cell.
+   * - DR17
+     - high
+     - A base chosen by timing that nearly meets fails sign-off. Placement and
+       flow estimates missed sign-off slack by 1.0 to 1.2 ns (t16, t19), and
+       revision 2 costs 0.142 ns at read-data bit 0, so a base that only nearly
+       meets leaves revision 2 failing.
+     - A base is judged by its routed sign-off slack in every mode and corner,
+       and revision 2 is made on it and signed off before it is taken.
+     - Whole sign-off runs r5 of the new base and r5v of revision 2 on it.
+   * - DR18
+     - medium
+     - An offset sized at the slow corner leaves the fast corner short. Tree
+       delay scales by 0.44 from slow to fast and the hold demand only by 0.55,
+       so 1.05 ns at slow gives about 0.46 ns at fast, against 0.35 ns of
+       demand, 0.08 ns of derate on the unshared branches and the 0.1 ns repair
+       margin. The data inputs also need 0.98 to 1.09 ns at slow, not 0.85 ns.
+     - The offset is sized at the fast corner with the derate and the repair
+       margin (0.55 ns planned at fast, about 1.2 ns at slow), and setup at the
+       SRAM inputs absorbs it.
+     - Hold at every SRAM input at both corners in every mode in sign-off run
+       r5, and the delay cells on SRAM input nets: 323 in release 1.2 (run
+       pb2) against the count of run pb4.
+   * - DR19
+     - medium
+     - Flat skew read 0.561 ns against 0.6 ns. Its ends were a strip register on
+       a tap chosen by hand and a band register beside the SRAM clock pins that
+       the revision takes out of the leaf clusters, and the tree builder has
+       moved arrivals by tenths of a nanosecond when a few sinks changed.
+     - The strip's tap is chosen from the arrivals measured after the tree is
+       built, and the flat skew check runs right after the clock tree stage and
+       stops the flow if it fails.
+     - The flat skew check after the clock tree stage in every top build, and
+       on the routed top in run c5.
+   * - DR20
+     - low
+     - Each histogram SRAM has four clock pins (``A_CLK``, ``B_CLK``,
+       ``A_BIST_CLK``, ``B_BIST_CLK``), 32 in all, but the clock arrival record
+       listed 16. A tap and a report that follow that list leave the BIST port
+       with its full hold demand, unseen.
+     - The plan names all four pins of each macro, and the SRAM clock tree
+       takes them by query.
+     - The skew check reports all 32 SRAM clock pins against the planned
+       offset at both corners, and fails on any fewer (run c5).
