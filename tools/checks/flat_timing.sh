@@ -35,6 +35,6 @@ for corner in slow fast; do
     CHECK_MODE=$mode CHECK_CORNER=$corner CHECK_TOP_SPEF=$top_spef CHECK_SLICE_SPEF=$slice_spef \
       ${ROUTER:-laypnr} -threads 4 -exit tools/checks/flat_timing.tcl > "$out/${mode}_${corner}.log" 2>&1 \
       || echo "check-flat-timing: the session of $mode at $corner failed"
-    grep '^FLAT_TIMING' "$out/${mode}_${corner}.log" || tail -5 "$out/${mode}_${corner}.log"
+    grep '^FLAT_TIMING\|^FLAT_SRAM' "$out/${mode}_${corner}.log" || tail -5 "$out/${mode}_${corner}.log"
   done
 done

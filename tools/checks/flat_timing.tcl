@@ -14,3 +14,35 @@ set hold_tns [expr {[sta::total_negative_slack_cmd min] * $nanoseconds}]
 set cells [llength [get_cells -hierarchical *]]
 puts [format "FLAT_TIMING mode=%s corner=%s setup_wns=%.3f setup_tns=%.3f hold_wns=%.3f hold_tns=%.3f cells=%d" \
   $mode $corner $setup $setup_tns $hold $hold_tns $cells]
+
+# Worst slack over the timed data inputs of each kind of SRAM
+foreach kind {2P 1P} {
+  set pins 0
+  set timed 0
+  set hold ""
+  set setup ""
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_${kind}_*"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {[string match *CLK [get_property $pin lib_pin_name]]} continue
+      incr pins
+      set pin_hold [get_property $pin slack_min]
+      set pin_setup [get_property $pin slack_max]
+      if {$pin_hold eq "" || $pin_hold eq "INF" || $pin_setup eq "" || $pin_setup eq "INF"} continue
+      incr timed
+      if {$hold eq "" || $pin_hold < $hold} {
+        set hold $pin_hold
+        set hold_pin [get_full_name $pin]
+      }
+      if {$setup eq "" || $pin_setup < $setup} {
+        set setup $pin_setup
+      }
+    }
+  }
+  if {$timed} {
+    puts [format "FLAT_SRAM mode=%s corner=%s kind=%s pins=%d timed=%d hold_wns=%.3f setup_wns=%.3f worst_hold=%s" \
+      $mode $corner $kind $pins $timed $hold $setup $hold_pin]
+  } else {
+    puts "FLAT_SRAM mode=$mode corner=$corner kind=$kind pins=$pins timed=0"
+  }
+}
+
