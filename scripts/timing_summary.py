@@ -8,6 +8,7 @@ import sys
 
 MODES = ("func", "slices_off", "scan_shift")
 CORNERS = ("slow", "fast")
+SRAM_KINDS = {"2P": "histogram", "1P": "window"}
 
 
 def main():
@@ -19,6 +20,7 @@ def main():
     # Read the parasitics and the result line of each session
     problems = []
     rows = []
+    sram_rows = []
     parasitics = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -51,6 +53,23 @@ def main():
             if fields.get("mode") != mode or fields.get("corner") != corner:
                 problems.append(f"{mode} {corner}: the log holds {fields.get('mode')} {fields.get('corner')}")
             rows.append((mode, corner, row))
+            for kind in SRAM_KINDS:
+                sram_lines = [line for line in log if line.startswith("FLAT_SRAM ") and f" kind={kind} " in line]
+                if len(sram_lines) != 1:
+                    problems.append(f"{mode} {corner}: {len(sram_lines)} SRAM lines of kind {kind} in {path}")
+                    continue
+                fields = dict(re.findall(r"(\w+)=(\S+)", sram_lines[0]))
+                try:
+                    timed = int(fields["timed"])
+                    sram = (int(fields["pins"]), timed, float(fields["hold_wns"]), float(fields["setup_wns"]),
+                            fields["worst_hold"]) if timed else None
+                except (KeyError, ValueError):
+                    problems.append(f"{mode} {corner}: SRAM line not understood: {sram_lines[0].strip()}")
+                    continue
+                if sram is None:
+                    problems.append(f"{mode} {corner}: no timed input on the {kind} SRAMs")
+                    continue
+                sram_rows.append((mode, corner, kind, sram))
 
     # Print the table and judge the slack
     print(f"flat timing with {arguments.parasitics}")
@@ -65,6 +84,12 @@ def main():
             problems.append(f"{mode} {corner}: setup slack {row['setup_wns']:.3f} ns")
         if row["hold_wns"] < 0:
             problems.append(f"{mode} {corner}: hold slack {row['hold_wns']:.3f} ns")
+    print("SRAM data inputs, worst slack")
+    print(f"{'mode':<12}{'corner':<8}{'memories':<11}{'timed':>7}{'hold WNS':>10}{'setup WNS':>11}  worst hold at")
+    for mode, corner, kind, (pins, timed, hold, setup, worst) in sram_rows:
+        print(f"{mode:<12}{corner:<8}{SRAM_KINDS[kind]:<11}{timed:>7}{hold:>10.3f}{setup:>11.3f}  {worst}")
+        if hold < 0:
+            problems.append(f"{mode} {corner}: hold slack {hold:.3f} ns at the {SRAM_KINDS[kind]} SRAM input {worst}")
     for problem in problems:
         print(f"check-flat-timing: {problem}")
     if problems:
