@@ -11,6 +11,19 @@ set ::SIGNOFF_MODE func
 read_sdc -mode func $::env(TOP_CONSTRAINTS)
 estimate_parasitics -placement
 
+# Root of the strip's subtree, found before the SRAMs' root joins the trunk: the load of the first trunk
+# net beside the next trunk buffer
+set block [ord::get_db_block]
+set strip_roots {}
+foreach iterm [[$block findNet clk_trunk0_out] getITerms] {
+  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clk_trunk1"} {
+    lappend strip_roots [[$iterm getInst] getName]
+  }
+}
+if {[llength $strip_roots] != 1} {
+  error "top_post_cts: the strip's subtree has [llength $strip_roots] roots on clk_trunk0_out: $strip_roots"
+}
+
 # Build the SRAMs' tree from the band's root, then move it to the trunk tap that sets their planned
 # offset at the fast corner
 source $::env(TOP_SCRIPTS)/sram_clock.tcl
@@ -51,18 +64,6 @@ proc slice_tree_range {lib slew} {
     lappend range $delay
   }
   return $range
-}
-
-# Root of the strip's subtree: the load of the first trunk net beside the next trunk buffer
-set block [ord::get_db_block]
-set strip_roots {}
-foreach iterm [[$block findNet clk_trunk0_out] getITerms] {
-  if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "clk_trunk1"} {
-    lappend strip_roots [[$iterm getInst] getName]
-  }
-}
-if {[llength $strip_roots] != 1} {
-  error "top_post_cts: the strip's subtree has [llength $strip_roots] roots on clk_trunk0_out: $strip_roots"
 }
 
 # Flat register arrivals at the slow corner: the south strip's apart, the rest with the slices' own trees
