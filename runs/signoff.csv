@@ -5,18 +5,18 @@ swc_slice,bench_fail_latency_cycles,3
 swc_slice,bench_stream_end_ns,369608
 swc_slice,bench_stream_start_ns,339518
 swc_slice,bench_vectors_per_cycle,1
-swc_slice,cell_area_um2,234471
+swc_slice,cell_area_um2,232557
 swc_slice,core_area_um2,633226
 swc_slice,die_area_um2,647741
 swc_slice,excepted_endpoints,0
 swc_slice,exceptions,6
-swc_slice,hold_slack_ns,0.036769
+swc_slice,hold_slack_ns,0.043474
 swc_slice,period_ns,7.5
-swc_slice,power_mw,7.90374
-swc_slice,setup_slack_ns,0.981528
+swc_slice,power_mw,7.15404
+swc_slice,setup_slack_ns,0.971463
 swc_slice,synth_cells,12728
 swc_slice,timed_endpoints,8652
-swc_slice,wire_length_um,677001
+swc_slice,wire_length_um,674060
 swc_top,bench_code_latency_cycles,5
 swc_top,bench_cycles,49606
 swc_top,bench_fail_latency_cycles,3
