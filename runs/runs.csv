@@ -163,3 +163,11 @@ x18,swc_top,signoff --only,,,,,,,,functional_eco.rst,rtl equiv without [[retimed
 x19,flat,checks,,,,,,,,functional_eco.rst,check-scan check-reset-x check-isolation-x on revision 2 with the names kept: all pass
 x20,swc_top,signoff --only,,,,,,319418,,functional_eco.rst,bench frozen placement goals after the cells_moved row left the pending list: goals OPEN 7 of 8 with only the die area open; cells_moved 0
 t35,swc_top,5_1_grt failed,,,,8348,not routed,,,top_band_attempts.rst,band of 16 rows on the memories' own clock tree (dadf513); 698 nets must leave the band under u_hist2_1 across 571 tracks; 85 with no register within four cells and none through a delay cell
+pw1,swc_slice,signoff --only,0.982,0.000,0.037,,,234471,,slice_power.rst,power and slack of the release 1.2 slice again: 7.904 mW; clock network 2.346 mW; 276 hold cells 0.107 mW of which 70 feed memory inputs at 0.001 mW
+pw2,swc_slice,signoff --only,0.960,0.000,0.049,,,233595,,slice_power.rst,clock leaves sg13g2_buf_2 at a 0.1 ns slew; clusters up to 80 um; buffers up to 300 um apart: 7.213 mW; clock network 1.679 mW; slow view spread 0.243 ns
+pw3,swc_slice,signoff --only,0.971,0.000,0.043,,,232557,,slice_power.rst,hold repaired to 0.05 ns and to 0.1 ns at the memory inputs: 7.154 mW; hold cells 0.045 mW
+pw4,swc_slice,signoff --only,0.955,0.000,0.046,,0,230906,,slice_power.rst,leaf slew 0.16 ns: 6.999 mW; clock network 1.560 mW; views 0.836 to 0.996 ns at slow; clock slew 98 ps at typical; IR 0.073%; drc lvs antenna routing equiv and 13 more checks pass
+pw5,swc_slice,cts,0.82,,0.05,,not routed,,,slice_power.rst,memories on a clock root of their own at the clock port: 0.32 to 0.39 ns ahead at fast against 0.55 planned; hold cells at memory inputs 107 to 16; root about 45 uW; not taken
+pw6,swc_slice,cts,0.63,,0.05,,not routed,,,slice_power.rst,repair_timing -recover_power 100 after hold repair: 126 cells resized; power estimate unchanged; not taken
+pw7,swc_slice,cts,0.83,,0.05,,not routed,,,slice_power.rst,no sg13g2_buf_16 in the tree: clock network estimate 1.51 against 1.63 mW; latency 1.28 to 1.43 ns; left alone
+pw8,swc_slice,signoff --only,0.975,0.000,0.047,,0,230750,,slice_power.rst,leaf slew aim of 0.16 ns given as the clock path's slew limit: 6.999 mW; clock network 1.542 mW; views 0.832 to 0.984 ns at slow; clock slew 92 ps at typical; IR 0.085%; 23 sign-off checks pass with the spare and scan chain checks
