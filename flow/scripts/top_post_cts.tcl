@@ -93,11 +93,17 @@ set other_span [list [tcl::mathfunc::min {*}$other_times] [tcl::mathfunc::max {*
 puts [format "top_post_cts: south strip registers %.3f to %.3f ns, the rest %.3f to %.3f ns at slow" \
   {*}$strip_span {*}$other_span]
 
-# Put the strip's root on the trunk tap that gives the least flat skew
-proc strip_skew {strip other shift} {
-  expr {max([lindex $other 1], [lindex $strip 1] + $shift) - min([lindex $other 0], [lindex $strip 0] + $shift)}
+# Put the strip's root on the latest trunk tap that keeps the flat skew within the budget, or else on
+# the tap of least skew
+# Routing delays the band's long tree more than the strip's short subtree: in the first routed top on
+# these trees the band's latest registers came 0.63 ns later than estimated here, the strip's 0.11 ns,
+# and the strip's registers ended as the earliest of both levels.
+proc strip_cost {strip other budget shift} {
+  set skew [expr {max([lindex $other 1], [lindex $strip 1] + $shift) - min([lindex $other 0], [lindex $strip 0] + $shift)}]
+  expr {$skew <= $budget ? -$shift : 100.0 + $skew}
 }
-tap_move [lindex $strip_roots 0] [net_arrivals $trunk_nets slow] [list strip_skew $strip_span $other_span] slow
+tap_move [lindex $strip_roots 0] [net_arrivals $trunk_nets slow] \
+  [list strip_cost $strip_span $other_span $::env(STRIP_SKEW_BUDGET)] slow
 estimate_parasitics -placement
 
 # Read the constraints again, since the budgets follow the registers' mean arrival

@@ -101,6 +101,9 @@ export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/swc_top.sdc
 # SRAM_CLOCK_OFFSET ahead of the registers that launch into them at the fast corner. Their inputs want
 # 0.35 to 0.40 ns of hold there, and the offset adds the unshared branches' derate and the hold margin.
 export SRAM_CLOCK_OFFSET = 0.55
+# The strip's subtree takes the latest trunk tap that keeps the estimated flat skew within this
+# budget, which leaves the 0.6 ns limit room for the band's tree to grow in routing.
+export STRIP_SKEW_BUDGET = 0.45
 export SRAM_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.03
 export HOLD_SLACK_MARGIN = 0.1
 
