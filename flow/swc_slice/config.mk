@@ -74,8 +74,9 @@ export SPARE_SUPPLY = VDD_SW
 # slew of 0.1 ns at slow, well inside the clock slew limit, with clusters up to 80 um across. Buffers
 # stand up to 300 um apart on the run down from the north pin. At 160 um that run took 16 levels of
 # buffers, and the tree drew 2.3 mW of the slice's 7.9 mW in the workload.
+# The bounds on slew and skew are settings of this router alone and come in as CTS_ROUTER_ARGS.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -sink_clustering_buffer sg13g2_buf_2 \
-	-max_slew 0.1 -distance_between_buffers 300 -max_skew 0.2 -repair_clock_nets
+	-distance_between_buffers 300 -repair_clock_nets $(CTS_ROUTER_ARGS)
 # The spare flops leave the clock while the tree is built and join its leaves after it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 # Setup and hold are repaired after the constraints are read again behind the tree.

@@ -93,7 +93,8 @@ export SPARE_SUPPLY = VDD
 # their timing views. Timing is repaired after the constraints are read again on the built tree. The
 # spare flops leave the clock while the tree is built and join its leaves after it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_clock_trunk.tcl
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.25
+# The bound on skew is a setting of this router alone and comes in as CTS_ROUTER_ARGS.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 $(CTS_ROUTER_ARGS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/swc_top.sdc
@@ -101,7 +102,7 @@ export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/swc_top.sdc
 # SRAM_CLOCK_OFFSET ahead of the registers that launch into them at the fast corner. Their inputs want
 # 0.35 to 0.40 ns of hold there, and the offset adds the unshared branches' derate and the hold margin.
 export SRAM_CLOCK_OFFSET = 0.55
-export SRAM_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.03
+export SRAM_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 $(SRAM_CTS_ROUTER_ARGS)
 export HOLD_SLACK_MARGIN = 0.1
 
 # Routing
