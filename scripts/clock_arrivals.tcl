@@ -5,9 +5,20 @@ source tools/checks/flat_load.tcl
 # Sort every rising-edge clock pin by clock, scope and kind
 # Each pin counts at the middle of its early and late arrival, so the derates and the source latency of
 # ctl_clk, which are symmetric, drop out. Clock gates and other cells that drive a clock are no sinks.
+# Memory clock pins count in full, the BIST ports' too, which the timer takes for no register clock.
 set untimed 0
 foreach clock {clk ctl_clk} {
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+  set pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set listed [lmap pin $pins {get_full_name $pin}]
+  foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_*"] {
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+      if {![string match *CLK [get_property $pin lib_pin_name]] || [get_full_name $pin] in $listed} continue
+      if {$clock in [lmap found [get_property $pin clocks] {get_property $found full_name}]} {
+        lappend pins $pin
+      }
+    }
+  }
+  foreach pin $pins {
     set instance [get_property $pin instance]
     set drives_clock 0
     foreach output [get_pins -of_objects $instance -filter "direction == output"] {
