@@ -28,11 +28,10 @@ endef
 # Settings that only this router takes
 # The slice's detailed routing mends antennas with metal bridges alone, since the router's own cure
 # would put diodes on input nets. The top's routed timing repair is a hook of this folder. The tree
-# builder's bounds on skew (both levels and the top's SRAM tree) and on the slice's leaf slew are its
-# own options.
+# builder's bounds on skew, on both levels and the top's SRAM tree, are its own options.
 HOOKS := $(abspath tools/hooks)
 ROUTER_VARS_swc_slice := DETAILED_ROUTE_ARGS='-bridge_antennas -verbose 1 -drc_report_iter_step 5' \
-	CTS_ROUTER_ARGS='-max_slew 0.1 -max_skew 0.2'
+	CTS_ROUTER_ARGS='-max_skew 0.2'
 ROUTER_VARS_swc_top := POST_DETAIL_ROUTE_TCL=$(HOOKS)/top_post_route.tcl CTS_ROUTER_ARGS='-max_skew 0.25' \
 	SRAM_CTS_ROUTER_ARGS='-max_skew 0.03'
 
