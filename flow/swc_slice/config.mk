@@ -70,13 +70,15 @@ export SPARE_SUPPLY = VDD_SW
 # Clock tree
 # Clusters of 8 keep the leaves within the library's fanout limit of 8. Skew is bounded at 0.2 ns, so
 # that the top keeps 0.4 ns of the 0.6 ns flat limit for its trunk and the slices' gates.
-# The tree is most of the slice's power after the registers, so its leaves are sg13g2_buf_2 aiming at a
-# slew of 0.1 ns at slow, well inside the clock slew limit, with clusters up to 80 um across. Buffers
-# stand up to 300 um apart on the run down from the north pin. At 160 um that run took 16 levels of
-# buffers, and the tree drew 2.3 mW of the slice's 7.9 mW in the workload.
-# The bounds on slew and skew are settings of this router alone and come in as CTS_ROUTER_ARGS.
+# The tree is most of the slice's power after the registers, so its leaves are sg13g2_buf_2 with clusters
+# up to 80 um across, and the pre-tree hook sets CTS_LEAF_SLEW as the clock path's slew limit, which the
+# builder takes as its aim up to twice the libraries' own (123 ps at slow). Buffers stand up to 300 um
+# apart on the run down from the north pin. At 160 um that run took 16 levels of buffers, and the tree
+# drew 2.3 mW of the slice's 7.9 mW in the workload.
+# The bound on skew is a setting of this router alone and comes in as CTS_ROUTER_ARGS.
 export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 80 -sink_clustering_buffer sg13g2_buf_2 \
 	-distance_between_buffers 300 -repair_clock_nets $(CTS_ROUTER_ARGS)
+export CTS_LEAF_SLEW = 0.16
 # The spare flops leave the clock while the tree is built and join its leaves after it.
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/slice_pre_cts.tcl
 # Setup and hold are repaired after the constraints are read again behind the tree.
