@@ -395,7 +395,9 @@ foreach pass {first second} {
   foreach entry $ordered {
     lassign $entry name master pins
     set known [expr {$pass eq "first" ? $taken : $placed}]
-    set spare [take_spare $master [neighbour_point $name $pins $known]]
+    # A gate on a data pin that the patch takes over may stand beyond the radius, beside its register
+    set on_data [llength [dict filter $pins script {pin net} {dict exists $::data_ports $net}]]
+    set spare [take_spare $master [neighbour_point $name $pins $known] $on_data]
     dict set assigned $name $spare
     dict for {pin net} $pins {
       dict lappend taken $net [list $name [center $spare]]
@@ -688,6 +690,51 @@ dict for {port iterm} $driven_pins {
       reconnect $iterm [spare_tie_low [center $dead]]
     }
   }
+}
+
+# Drive each patch net on through spare buffers toward its loads that stand over ECO_BUFFER_UM from its
+# driver, one for every ECO_REPEAT_UM of the way, so that no spare gate takes a long wire
+dict for {name net} $patch_nets {
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set origin [center $driver]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [point_distance [center [$iterm getInst]] $origin] > $::env(ECO_BUFFER_UM) * $micron} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [center [$iterm getInst]] lx ly
+    set x [expr {$x + $lx}]
+    set y [expr {$y + $ly}]
+  }
+  set target [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+  set stages [expr {int(ceil([point_distance $origin $target] / ($::env(ECO_REPEAT_UM) * $micron)))}]
+  lassign $origin ox oy
+  lassign $target tx ty
+  set driven $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set stage_point [list [expr {$ox + $share * ($tx - $ox)}] [expr {$oy + $share * ($ty - $oy)}]]
+    set driven [repeat $driven $stage_point "[$net getName]_repeated$stage" "stage $stage of $name"]
+  }
+  foreach iterm $far {
+    reconnect $iterm $driven
+  }
+  puts "func_eco: $name drives [llength $far] loads [format %.0f [expr {[point_distance $origin $target] / $micron}]] um away through $stages repeaters"
 }
 
 # Hold every cell, fill included, where it stands, and route the changed nets
