@@ -692,8 +692,35 @@ dict for {port iterm} $driven_pins {
   }
 }
 
+# Distance from a point to the nearest free spare buffer, or pair of a group's inverters
+proc repeater_distance {point} {
+  set best ""
+  foreach instance [expr {[dict exists $::spares sg13g2_buf_2] ? [dict get $::spares sg13g2_buf_2] : {}}] {
+    set distance [point_distance [center $instance] $point]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  set groups [dict create]
+  foreach instance [expr {[dict exists $::spares sg13g2_inv_1] ? [dict get $::spares sg13g2_inv_1] : {}}] {
+    dict incr groups [regsub {_inv[0-9]+$} [$instance getName] ""]
+  }
+  foreach instance [expr {[dict exists $::spares sg13g2_inv_1] ? [dict get $::spares sg13g2_inv_1] : {}}] {
+    if {[dict get $groups [regsub {_inv[0-9]+$} [$instance getName] ""]] < 2} {
+      continue
+    }
+    set distance [point_distance [center $instance] $point]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
 # Drive each patch net on through spare buffers toward its loads that stand over ECO_BUFFER_UM from its
 # driver, one for every ECO_REPEAT_UM of the way, so that no spare gate takes a long wire
+# A stage with no free repeater within ECO_BUFFER_UM of its point is left out, since a repeater from
+# elsewhere would lead the wire away from its loads.
 dict for {name net} $patch_nets {
   set driver ""
   set far {}
@@ -726,15 +753,29 @@ dict for {name net} $patch_nets {
   lassign $origin ox oy
   lassign $target tx ty
   set driven $net
+  set repeaters 0
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
     set stage_point [list [expr {$ox + $share * ($tx - $ox)}] [expr {$oy + $share * ($ty - $oy)}]]
+    set nearest [repeater_distance $stage_point]
+    if {$nearest eq "" || $nearest > $::env(ECO_BUFFER_UM) * $micron} {
+      puts "func_eco: no free repeater near stage $stage of $name"
+      continue
+    }
     set driven [repeat $driven $stage_point "[$net getName]_repeated$stage" "stage $stage of $name"]
+    incr repeaters
+  }
+  if {!$repeaters} {
+    continue
   }
   foreach iterm $far {
+    set load [$iterm getInst]
+    set held_load [$load isDoNotTouch]
+    $load setDoNotTouch 0
     reconnect $iterm $driven
+    $load setDoNotTouch $held_load
   }
-  puts "func_eco: $name drives [llength $far] loads [format %.0f [expr {[point_distance $origin $target] / $micron}]] um away through $stages repeaters"
+  puts "func_eco: $name drives [llength $far] loads [format %.0f [expr {[point_distance $origin $target] / $micron}]] um away through $repeaters of $stages repeaters"
 }
 
 # Hold every cell, fill included, where it stands, and route the changed nets
