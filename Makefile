@@ -366,6 +366,6 @@ power-breakdown:
 	rm -f $(POWER_DIR)/swc_slice.txt $(POWER_DIR)/swc_top.txt
 	python3 -B scripts/power_breakdown.py $(POWER_SLICE_RUN) $(POWER_LEFS) --output $(POWER_DIR)/swc_slice.txt
 	python3 -B scripts/power_breakdown.py $(POWER_TOP_RUN) $(POWER_LEFS) --block swc_slice=$(POWER_SLICE_RUN) \
-		--output $(POWER_DIR)/swc_top.txt
+		--def $(TOP_RESULTS)/6_final.def --output $(POWER_DIR)/swc_top.txt
 
 include tools/eco/eco.mk
