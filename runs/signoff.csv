@@ -5,53 +5,53 @@ swc_slice,bench_fail_latency_cycles,3
 swc_slice,bench_stream_end_ns,369608
 swc_slice,bench_stream_start_ns,339518
 swc_slice,bench_vectors_per_cycle,1
-swc_slice,cell_area_um2,232557
+swc_slice,cell_area_um2,230750
 swc_slice,core_area_um2,633226
 swc_slice,die_area_um2,647741
 swc_slice,excepted_endpoints,0
 swc_slice,exceptions,6
-swc_slice,hold_slack_ns,0.043474
+swc_slice,hold_slack_ns,0.046901
 swc_slice,period_ns,7.5
-swc_slice,power_mw,7.15404
-swc_slice,setup_slack_ns,0.971463
+swc_slice,power_mw,6.99888
+swc_slice,setup_slack_ns,0.97548
 swc_slice,synth_cells,12728
 swc_slice,timed_endpoints,8652
-swc_slice,wire_length_um,674060
+swc_slice,wire_length_um,668730
 swc_top,bench_code_latency_cycles,5
 swc_top,bench_cycles,49606
 swc_top,bench_fail_latency_cycles,3
 swc_top,bench_stream_end_ns,369608
 swc_top,bench_stream_start_ns,339518
 swc_top,bench_vectors_per_cycle,1
-swc_top,cell_area_um2,319418
+swc_top,cell_area_um2,309878
 swc_top,core_area_um2,4.15714e+06
 swc_top,die_area_um2,4.18904e+06
 swc_top,excepted_endpoints,62
 swc_top,exceptions,14
-swc_top,hold_slack_ns,0.07645
+swc_top,hold_slack_ns,0.094158
 swc_top,max_delays_ns,22.5
 swc_top,period_ns,7.5
-swc_top,power_mw,51.3958
-swc_top,setup_slack_ns,0.168071
-swc_top,synth_cells,7568
+swc_top,power_mw,47.9172
+swc_top,setup_slack_ns,0.059454
+swc_top,synth_cells,7563
 swc_top,timed_endpoints,20559
-swc_top,wire_length_um,2.35229e+06
+swc_top,wire_length_um,2.35809e+06
 swc_top-rev2,bench_code_latency_cycles,5
 swc_top-rev2,bench_cycles,49754
 swc_top-rev2,bench_fail_latency_cycles,3
 swc_top-rev2,bench_stream_end_ns,370658
 swc_top-rev2,bench_stream_start_ns,340568
 swc_top-rev2,bench_vectors_per_cycle,1
-swc_top-rev2,cell_area_um2,319418
+swc_top-rev2,cell_area_um2,309878
 swc_top-rev2,core_area_um2,4.15714e+06
 swc_top-rev2,die_area_um2,4.18904e+06
 swc_top-rev2,excepted_endpoints,62
 swc_top-rev2,exceptions,14
-swc_top-rev2,hold_slack_ns,0.07645
+swc_top-rev2,hold_slack_ns,0.094161
 swc_top-rev2,max_delays_ns,22.5
 swc_top-rev2,period_ns,7.5
-swc_top-rev2,power_mw,51.3723
-swc_top-rev2,setup_slack_ns,0.120131
-swc_top-rev2,synth_cells,7527
+swc_top-rev2,power_mw,47.8915
+swc_top-rev2,setup_slack_ns,0.056258
+swc_top-rev2,synth_cells,7537
 swc_top-rev2,timed_endpoints,20564
-swc_top-rev2,wire_length_um,2.35659e+06
+swc_top-rev2,wire_length_um,2.36062e+06
