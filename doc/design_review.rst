@@ -202,7 +202,8 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        meets leaves revision 2 failing.
      - A base is judged by its routed sign-off slack in every mode and corner,
        and revision 2 is made on it and signed off before it is taken.
-     - Whole sign-off runs r5 of the new base and r5v of revision 2 on it.
+     - Whole sign-off runs r6 of the new base and r6v of revision 2 on it. The
+       first new base failed revision 2 (run r5v) and was not taken.
    * - DR18
      - medium
      - An offset sized at the slow corner leaves the fast corner short. Tree
@@ -214,8 +215,8 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        margin (0.55 ns planned at fast, about 1.2 ns at slow), and setup at the
        SRAM inputs absorbs it.
      - Hold at every SRAM input at both corners in every mode in sign-off run
-       r5, and the delay cells on SRAM input nets: 323 in release 1.2 (run
-       pb2) against the count of run pb4.
+       r6 and in the flat timing check of run c6, and the delay cells on SRAM
+       input nets: 323 in release 1.2 (run pb2) against the count of run pb4.
    * - DR19
      - medium
      - Flat skew read 0.561 ns against 0.6 ns. Its ends were a strip register on
@@ -226,7 +227,8 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        built, and the flat skew check runs right after the clock tree stage and
        stops the flow if it fails.
      - The flat skew check after the clock tree stage in every top build, and
-       on the routed top in run c5.
+       on the routed top in run c6. It failed on the first routed top (run c5a,
+       0.601 ns), which led to the strip's budget rule.
    * - DR20
      - low
      - Each histogram SRAM has four clock pins (``A_CLK``, ``B_CLK``,
@@ -236,4 +238,4 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
      - The plan names all four pins of each macro, and the SRAM clock tree
        takes them by query.
      - The skew check reports all 32 SRAM clock pins against the planned
-       offset at both corners, and fails on any fewer (run c5).
+       offset at both corners, and fails on any fewer (run c6).

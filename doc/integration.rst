@@ -289,7 +289,7 @@ with the top's. The port budgets count from the mean over the top's own
 registers, which is what the block's sign-off sees. No memory is on ``ctl_clk``,
 and every ``ctl_clk`` register is in the top.
 
-.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca1)
+.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca2)
    :header-rows: 1
 
    * - Clock
@@ -298,30 +298,37 @@ and every ``ctl_clk`` register is in the top.
      - Typical
      - Fast
    * - ``clk``
-     - 8,990 registers, flat
-     - 2.676 / 2.869 / 3.151
-     - 1.671 / 1.830 / 2.018
-     - 1.117 / 1.251 / 1.377
+     - 9,070 registers, flat
+     - 2.424 / 2.582 / 2.875
+     - 1.558 / 1.651 / 1.820
+     - 1.068 / 1.129 / 1.222
    * - ``clk``
-     - 24 memories, flat
-     - 2.578 / 2.792 / 2.982
-     - 1.639 / 1.792 / 1.913
-     - 1.122 / 1.234 / 1.321
+     - 48 memory clock pins, flat
+     - 1.003 / 1.504 / 2.536
+     - 0.680 / 0.993 / 1.636
+     - 0.496 / 0.703 / 1.128
    * - ``clk``
-     - 2,186 registers, top alone
-     - 2.676 / 3.041 / 3.151
-     - 1.671 / 1.954 / 2.018
-     - 1.117 / 1.339 / 1.377
+     - 2,202 registers, top alone
+     - 2.569 / 2.761 / 2.875
+     - 1.632 / 1.751 / 1.820
+     - 1.084 / 1.177 / 1.222
    * - ``clk``
-     - 16 memories, top alone
-     - 2.824 / 2.885 / 2.982
-     - 1.820 / 1.859 / 1.913
-     - 1.255 / 1.282 / 1.321
+     - 32 memory clock pins, top alone
+     - 1.003 / 1.027 / 1.073
+     - 0.680 / 0.699 / 0.739
+     - 0.496 / 0.510 / 0.544
    * - ``ctl_clk``
      - 154 registers
-     - 2.895 / 2.926 / 3.015
-     - 1.802 / 1.820 / 1.872
-     - 1.214 / 1.225 / 1.254
+     - 2.578 / 2.603 / 2.640
+     - 1.601 / 1.616 / 1.641
+     - 1.074 / 1.083 / 1.101
+
+The histogram SRAMs' clock pins, all four of each macro, take a tree of their own
+that leads the registers that launch into them by 0.64 to 0.69 ns at the fast
+corner and 1.65 to 1.79 ns at the slow one (run c6, against 0.55 ns planned at
+the fast corner; specification, section *Clocking and port budgets*), so they
+arrive well ahead of the top's registers. The window SRAMs'
+pins in the slices arrive with the slices' registers.
 
 ``make clock-arrivals`` gives these figures again from the final netlists and
 the sign-off parasitics of both levels.
