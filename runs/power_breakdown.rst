@@ -369,3 +369,61 @@ To repeat the breakdown on new layouts, you run the two power checks and then
 ``make power-breakdown``. ``POWER_SLICE_RUN`` and ``POWER_TOP_RUN`` name the run
 folders (by default ``build/signoff/swc_slice`` and ``build/signoff/swc_top``),
 and the tables are written to ``build/power_breakdown``.
+
+Release 1.3 layouts (pb3, pb4)
+------------------------------
+
+Runs pb3 and pb4 are ``make power-breakdown`` on the power checks of the whole
+sign-off runs r6s and r6 (``runs/release_1_3.rst``), where the top counts each
+slice at r6s's own figure.
+
+.. list-table:: Workload power by group, mW (release 1.2 against release 1.3)
+   :header-rows: 1
+
+   * - Group
+     - Slice, pb1
+     - Slice, pb3
+     - Top's own cells, pb2
+     - Top's own cells, pb4
+   * - Clock network
+     - 2.346
+     - 1.542
+     - 5.229
+     - 5.276
+   * - Registers
+     - 4.688
+     - 4.636
+     - 11.076
+     - 11.069
+   * - Combinational logic
+     - 0.677
+     - 0.682
+     - 2.730
+     - 2.609
+   * - Delay and hold cells
+     - 0.107
+     - 0.053
+     - 0.293
+     - 0.513
+   * - Memories
+     - 0.085
+     - 0.085
+     - 0.452
+     - 0.453
+   * - Total
+     - 7.904
+     - 6.999
+     - 19.781
+     - 19.921
+
+With the four slices the top draws 47.917 mW against 51.396 mW. The slice's
+saving is in its clock network (0.80 mW, counted four times). The top's own cells
+drew 0.14 mW more than in release 1.2: the SRAMs' own tree and the repair's
+hold cells on the slices' inputs (457 cells, 0.333 mW, against 141) outweigh the
+hold cells taken off the SRAM inputs.
+
+Delay and hold cells whose output reaches a histogram SRAM input fell from 323
+(pb2) to 11 (pb4). Those on a window SRAM input rose from 70 per slice
+(pb1) to 87 (pb3), together 0.001 mW. The window memories keep the registers'
+clock: a tree of their own in the slice (run pw5 in ``runs/slice_power.rst``)
+cost more than their delay cells draw.

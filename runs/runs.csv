@@ -171,3 +171,31 @@ pw5,swc_slice,cts,0.82,,0.05,,not routed,,,slice_power.rst,memories on a clock r
 pw6,swc_slice,cts,0.63,,0.05,,not routed,,,slice_power.rst,repair_timing -recover_power 100 after hold repair: 126 cells resized; power estimate unchanged; not taken
 pw7,swc_slice,cts,0.83,,0.05,,not routed,,,slice_power.rst,no sg13g2_buf_16 in the tree: clock network estimate 1.51 against 1.63 mW; latency 1.28 to 1.43 ns; left alone
 pw8,swc_slice,signoff --only,0.975,0.000,0.047,,0,230750,,slice_power.rst,leaf slew aim of 0.16 ns given as the clock path's slew limit: 6.999 mW; clock network 1.542 mW; views 0.832 to 0.984 ns at slow; clock slew 92 ps at typical; IR 0.085%; 23 sign-off checks pass with the spare and scan chain checks
+pt1,swc_top,signoff --only,0.083,0.000,0.051,,,,,release_1_3.rst,the histogram SRAMs on their own clock tree with release 1.2's slice (dadf513): the top's own cells 19.660 mW against 19.781; slack before the timing ECO
+cg1,swc_slice,signoff --only,0.851,0.000,0.084,,,,,release_1_3.rst,synthesized clock gating in the slice (37 gates for 148 bits; test enable on scan_en): 7.485 mW; equivalence proof passed
+cg2,swc_slice,signoff --only,0.879,0.000,0.045,,,,,release_1_3.rst,cg1's gating with pw3's clock tree: 7.203 mW against 7.154 without gating; clock network 1.864 mW; gating taken out
+ct1,swc_top,4_1_cts,,,,,not routed,,,release_1_3.rst,top tree alone with clusters up to 60 um: 560 buffers; clock group 4.34 mW by the router's power report
+ct2,swc_top,4_1_cts,,,,,not routed,,,release_1_3.rst,clusters up to 100 um: 368 buffers; clock group 4.29 mW; not taken
+ct3,swc_top,4_1_cts,,,,,not routed,,,release_1_3.rst,clusters up to 150 um: 395 buffers; clock group 4.39 mW; not taken
+ct4,swc_top,4_1_cts,,,,,not routed,,,release_1_3.rst,buf_2 leaves at a 0.1 ns slew and buffers up to 300 um apart with 60 um clusters: 625 buffers; 4.35 mW; not taken
+ct5,swc_top,4_1_cts,,,,,not routed,,,release_1_3.rst,as ct4 with 80 um clusters: 629 buffers; 4.34 mW; not taken
+rp1,swc_top,4_cts,,,,,not routed,,,release_1_3.rst,repair_timing -recover_power 100 -setup_margin 0.3: 3451 cells resized; combinational group unchanged at 6.07 mW
+r5s,swc_slice,signoff,0.971,0.000,0.043,,0,232557,,release_1_3.rst,whole sign-off with --record of the slice at pw3's settings: SIGNOFF PASS (29 checks); 7.154 mW; IR 0.071%
+rr5s,swc_slice,signoff --release,0.971,0.000,0.043,,0,232557,,release_1_3.rst,the same slice with --release: SIGNOFF PASS (30 checks)
+c5a,flat,checks,0.147,0.000,0.047,,,,,release_1_3.rst,make checks on the first routed top (c734175): FAIL on flat skew alone (0.601 ns from a strip register to the band)
+r5,swc_top,signoff,,,,,,,,release_1_3.rst,top with the strip's budget rule (ee3de47); whole run stopped after 22 checks passed; own cells 20.234 mW; 48.85 mW with the slices at 7.154 over the 48.8 mW goal
+c5,flat,checks,0.063,0.000,0.065,,,,,release_1_3.rst,make checks on r5's top: PASS; flat skew 0.519 ns
+r5v,swc_top,signoff,-5.151,,,,,,,release_1_3.rst,revision 2 on r5's top; whole run stopped after 24 checks: slack FAIL at response_rdata[4] and slew and capacitance FAIL on spare NAND gates; base not taken
+c5v,flat,checks,-5.153,,0.047,,,,,release_1_3.rst,make checks-rev2 on r5v: FAIL on flat timing (-5.153 ns at response_rdata[4])
+e1,swc_top,functional ECO,,,,,,,,release_1_3.rst,the ECO with gates on data pins beside their registers and long patch nets repeated (693df68) on r5's top: 1 of 4 repeaters found; router's estimate -0.40 ns
+r6s,swc_slice,signoff,0.975,0.000,0.047,,0,230750,,release_1_3.rst,whole sign-off with --record of the slice at pw8's settings: SIGNOFF PASS (29 checks); 6.999 mW; IR 0.085%
+rr6s,swc_slice,signoff --release,0.975,0.000,0.047,,0,230750,,release_1_3.rst,the same slice with --release: SIGNOFF PASS (30 checks)
+c6,flat,checks,0.058,0.000,0.065,,,,,release_1_3.rst,make checks on r6's top: PASS; flat skew 0.473 ns on clk and 0.065 ns on ctl_clk; hold at the SRAM inputs +0.351 (histogram) and +0.093 ns (window) at fast
+c6v,flat,checks,0.055,0.000,0.065,,,,,release_1_3.rst,make checks-rev2 on r6v: PASS; flat skew 0.477 ns
+ca2,flat,clock arrivals,,,,,,,,release_1_3.rst,make clock-arrivals on r6s and r6: all 48 memory clock pins counted; histogram SRAM pins 1.003 to 1.073 ns at slow
+q2,both,clone build,,,,,,,,release_1_3.rst,clone of 693df68 from an empty build folder to GDS of both levels and revision 2 in 2003 s beside other runs; all six DEF and GDS equal the working tree's
+r6,swc_top,signoff,0.059,0.000,0.094,,0,309878,40.1,release_1_3.rst,whole sign-off with --record of the release top (693df68): SIGNOFF OPEN on the die area alone (30 passed); power goal met at 47.917 mW; IR 0.64%
+r6v,swc_top,signoff,0.056,0.000,0.094,,0,309878,40.1,release_1_3.rst,revision 2 on r6's top whole with --record: SIGNOFF OPEN on the die area alone (30 passed); cells added removed resized moved 0; 110 nets rerouted; 47.892 mW
+h6,swc_top,handoff,,,,,,,,release_1_3.rst,make handoff of revision 2 on r6: 21 files; all 11 checks pass
+pb3,swc_slice,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r6s: 6.999 mW; clock network 1.542 mW; 87 delay and hold cells on window SRAM inputs
+pb4,swc_top,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r6: 47.917 mW with the slices; the top's own cells 19.921 mW; 11 delay and hold cells on histogram SRAM inputs against 323

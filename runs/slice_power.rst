@@ -9,10 +9,9 @@ the RTL, the bench, the outline, the pins and their order unchanged. Only the
 clock tree settings and the hold margins of the layout changed, so the slice's
 timing views change and the top's floorplan stands.
 
-Release 1.3 takes pw3's settings (commit ``6c6a205``), whose layout its whole
-sign-off r5s signed off at 7.154 mW (``runs/release_1_3.rst``). The top's build
-and sign-off on pw3's views had started when pw4 to pw8 were made, so their
-settings are not in the release. pw8 is the next step for the slice.
+Release 1.3 takes pw8's settings, with the tree builder's bound on skew given
+among the router's own options. The first top built for the release took pw3's
+settings (runs r5s and r5 in ``runs/release_1_3.rst``).
 
 Each layout was built with ``make final-slice views-slice``, and checked with::
 
