@@ -199,3 +199,4 @@ r6v,swc_top,signoff,0.056,0.000,0.094,,0,309878,40.1,release_1_3.rst,revision 2 
 h6,swc_top,handoff,,,,,,,,release_1_3.rst,make handoff of revision 2 on r6: 21 files; all 11 checks pass
 pb3,swc_slice,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r6s: 6.999 mW; clock network 1.542 mW; 87 delay and hold cells on window SRAM inputs
 pb4,swc_top,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r6: 47.917 mW with the slices; the top's own cells 19.921 mW; 11 delay and hold cells on histogram SRAM inputs against 323
+rr6,swc_top,signoff --release,0.059,0.000,0.094,,0,309878,40.1,release_1_3.rst,the release top with --release: SIGNOFF FAIL on the die area alone (31 passed; record 21 of 21)
