@@ -44,7 +44,6 @@
     ],
     "inc": [],
     "data": [],
-    "defines": ["SWC_SLICE_RESET_CHECK"],
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
