@@ -335,6 +335,15 @@ slice-bench-mutants:
 	status=0; for name in $(SLICE_BENCH_MUTANTS); do bash tools/checks/slice_bench.sh --caught $$name || status=1; done; \
 	exit $$status
 
+# Slice port bench on the netlists that the slice's sign-off reads: its synthesized netlist, and the final
+# netlist that the sign-off run writes from the routed layout
+SLICE_BENCH_SYNTH ?= $(FLOW_BUILD)/swc_slice/final/swc_slice.synth.v
+SLICE_BENCH_LAYOUT ?= $(FLOW_BUILD)/swc_slice/final/swc_slice.def
+SLICE_BENCH_FINAL ?= build/signoff/swc_slice/layout/final.v
+.PHONY: slice-bench-netlists
+slice-bench-netlists:
+	bash tools/checks/slice_bench_netlists.sh $(SLICE_BENCH_SYNTH) $(SLICE_BENCH_FINAL) $(SLICE_BENCH_LAYOUT)
+
 # Top from placement to GDS
 #
 # The top continues from its placed database through the clock tree, routing, fill and the GDS merge with

@@ -28,10 +28,10 @@ if [ "$name" != none ]; then
 fi
 
 # Simulate with the clock gate's model and the window memory model of the sign-off configuration
-# The slice configuration's define arms the model's check of the slice reset.
+# The memory model's file also binds the slice reset check to the slice.
 python3 scripts/cell_models.py --output "$work/cells.v" > /dev/null || exit 2
 echo "slice bench $name: simulating swc_slice_tb"
-poppy sim +define+SWC_SLICE_RESET_CHECK tb/swc_fault_pkg.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+poppy sim tb/swc_fault_pkg.sv "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     tb/swc_window_memory_model.sv "$work/cells.v" "${rtl[@]}" tb/swc_slice_tb.sv --top swc_slice_tb +test=ports \
     +period_ns=7.5 > "$work/sim.log" 2>&1
 status=$?
