@@ -187,11 +187,15 @@ handoff:
 # the top at revision 1 and at revision 2, the project's own checks of both revisions and the hand-off
 # Every step runs, so one run shows all that fails, and the target fails if any step did. The slice
 # runs first on the GDS copy that the top merges, since the top's runs need a passing run of the
-# slice on that same file. The runs write their figures to runs/signoff.csv, for committing.
+# slice on that same file. The slice port bench then runs on the netlists that the slice's run read,
+# because the sign-off command takes that bench at RTL alone. The runs write their figures to
+# runs/signoff.csv, for committing.
 signoff: final-slice finish-top
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eco-top
 	@status=0; \
 	signoff run signoff/swc_slice.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_slice || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) slice-bench-netlists SLICE_BENCH_FINAL=$(SIGNOFF_OUT)/swc_slice/layout/final.v \
+		|| status=1; \
 	signoff run signoff/swc_top.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_top || status=1; \
 	signoff run signoff/swc_top_rev2.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_top-rev2 || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
