@@ -12,7 +12,7 @@
    "spec": "doc/specification.rst",
 --- a/designs/swc_slice.json
 +++ b/designs/swc_slice.json
-@@ -57,7 +57,8 @@
+@@ -56,7 +56,8 @@
        "+test=drain",
        "+test=power",
        "+test=sequencer",
@@ -123,7 +123,7 @@
              power_on();
  
              // engines of a subset of slices, then one slice with the histograms
-@@ -2747,6 +2757,7 @@
+@@ -2809,6 +2819,7 @@
              -> drive_changed;
              core_reset_active = 1'b1;
              acceptance_belief = ACC_NO;
@@ -131,7 +131,7 @@
              for (int i = 0; i < 16; i++)
                  if (pipe[i].edge_s4 > edge_count - 9)
                      pipe[i].reset_cut = 1'b1;
-@@ -2985,6 +2996,292 @@
+@@ -3047,6 +3058,414 @@
          endtask
  
  
@@ -229,6 +229,127 @@
 +                                   (offset < race_offset) ? "after" : (offset == race_offset) ? "on" : "before",
 +                                   expected));
 +            end
++        endtask
++
++        // a histogram memory test that runs to its end, with one access a set number of edges after its start
++        // The delay counts from the edge at which the start write is taken. Accesses act on every other core edge,
++        // so two delays one apart can give the same access.
++        task bist_end_trial(input int delay, input bit write, input bit failing, output bit [31:0] data);
++            localparam int END_LIMIT = 6000;
++            bit [31:0] status;
++            int        response;
++            longint    taken_edge;
++            clear_faults();
++            if (failing) begin
++                stuck_bit[WINDOW_MEMORIES + 5] = 17;
++                stuck_value[WINDOW_MEMORIES + 5] = 1'b1;
++            end
++            apply_faults();
++            taken_edge = -1;
++            fork
++                write_reg(REG_BIST_CTRL, 32'h110, RESP_OKAY, "BIST start of the histogram engine");
++                begin
++                    @(negedge vif.clk);
++                    while (!write_taken)
++                        @(negedge vif.clk);
++                    taken_edge = edge_count;
++                end
++            join
++            while (edge_count < taken_edge + delay)
++                @(negedge vif.clk);
++            if (write)
++                axi_write(REG_ERROR, {27'h0, ERROR_BIST_FAIL}, 4'hF, response);
++            else
++                axi_read(REG_BIST_STATUS, data, response);
++            expect_true(response == RESP_OKAY, $sformatf("access raced against the end of a histogram test answered %s",
++                                                         response_name(response)));
++
++            // wait for the end, then read the outcome
++            do
++                read_reg(REG_BIST_STATUS, status, RESP_OKAY, "BIST_STATUS");
++            while (!status[1] && edge_count < taken_edge + END_LIMIT);
++            if (status == {25'h0, failing, 6'b000010})
++                checks++;
++            else
++                fail($sformatf("BIST_STATUS %h at the end of a histogram test with%0s a fault", status,
++                               failing ? "" : "out"));
++            if (write)
++                read_reg(REG_ERROR, data, RESP_OKAY, "ERROR after the race");
++            histogram.clear();
++            clear_faults();
++            apply_faults();
++        endtask
++
++        // a clear of BIST_FAIL on the edge at which a completed test sets DONE
++        // The histogram engine alone is used, because its test lasts an even number of core edges from the start
++        // write, so one access acts on the DONE edge. A test of the slice engines lasts one edge more and ends
++        // between two accesses. A read finds the last delay at which DONE still reads 0, by halving the span
++        // between a delay that reads 0 and one that reads 1 in steps of two edges. That read acts on the DONE edge,
++        // and the writes are made there, two edges before and two edges after. A passing test starts with
++        // BIST_FAIL set by a failing one and a failing test with BIST_FAIL cleared.
++        task bist_fail_end_race();
++            localparam int SPAN = 256;
++            bit [31:0] data;
++            bit [4:0]  initial_error;
++            bit [4:0]  expected;
++            bit        fail_event;
++            int        low;
++            int        high;
++            int        middle;
++            longint    start_edge;
++            string     when;
++            $display("[%0t] bist_fail: clear of BIST_FAIL swept across the end of a histogram test", $realtime);
++            write_reg(REG_ERROR, {27'h0, ERROR_BIST_FAIL}, RESP_OKAY, "BIST_FAIL clear");
++            bist_fail_flag = 1'b0;
++            start_edge = edge_count;
++            bist_run(4'h0, 1'b1);
++            high = edge_count - start_edge;
++            low = high - SPAN;
++            bist_end_trial(low, 1'b0, 1'b0, data);
++            expect_true(!data[1], $sformatf("bench: DONE read 1 at delay %0d, so the span starts after its edge", low));
++            bist_end_trial(high, 1'b0, 1'b0, data);
++            expect_true(data[1], $sformatf("bench: DONE read 0 at delay %0d, so the span ends before its edge", high));
++            while (high - low > 2) begin
++                middle = low + 2 * ((high - low) / 4);
++                bist_end_trial(middle, 1'b0, 1'b0, data);
++                $display("[%0t] bist_fail: read %0d edges after the start write was taken, DONE read %0d", $realtime,
++                         middle, data[1]);
++                if (data[1])
++                    high = middle;
++                else
++                    low = middle;
++            end
++            $display("[%0t] bist_fail: write on the DONE edge of a histogram test %0d edges after the start write",
++                     $realtime, low);
++
++            // clear before the DONE edge, on it and after it, at the end of a failing and of a passing test
++            for (int failing = 1; failing >= 0; failing--) begin
++                for (int offset = -2; offset <= 2; offset += 2) begin
++                    if (!failing) begin
++                        bist_end_trial(low, 1'b0, 1'b1, data);
++                        expect_error(ERROR_BIST_FAIL, "ERROR after a failing histogram test");
++                    end
++                    initial_error = failing ? 5'h00 : ERROR_BIST_FAIL;
++                    bist_end_trial(low + offset, 1'b1, failing, data);
++                    fail_event = bist_fail_event(4'h0, failing);
++                    when = (offset < 0) ? "before" : (offset == 0) ? "on" : "after";
++                    if (offset < 0)
++                        expected = error_next(error_next(initial_error, 5'h00, ERROR_BIST_FAIL), {fail_event, 4'h0}, 5'h00);
++                    else if (offset == 0)
++                        expected = error_next(initial_error, {fail_event, 4'h0}, ERROR_BIST_FAIL);
++                    else
++                        expected = error_next(error_next(initial_error, {fail_event, 4'h0}, 5'h00), 5'h00, ERROR_BIST_FAIL);
++                    $display("[%0t] bist_fail: clear %0s the DONE edge of a %0s histogram test, ERROR %h", $realtime,
++                             when, failing ? "failing" : "passing", data);
++                    if (data == {27'h0, expected})
++                        checks++;
++                    else
++                        fail($sformatf("ERROR %h after a clear of BIST_FAIL %0s the DONE edge of a %0s test, expected %h",
++                                       data, when, failing ? "failing" : "passing", expected));
++                    write_reg(REG_ERROR, {27'h0, ERROR_BIST_FAIL}, RESP_OKAY, "BIST_FAIL clear");
++                end
++            end
++            bist_fail_flag = 1'b0;
 +        endtask
 +
 +        // the first access after each reset reads ID or ERROR
@@ -419,12 +540,13 @@
 +            bist_fail_flag = 1'b0;
 +
 +            bist_fail_race();
++            bist_fail_end_race();
 +        endtask
 +
          // main sequence of a run
          task run();
              if (!$value$plusargs("test=%s", test_name))
-@@ -3002,6 +3299,7 @@
+@@ -3064,6 +3483,7 @@
                  "power":     test_power();
                  "sequencer": test_sequencer();
                  "resets":    test_resets();
