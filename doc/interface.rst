@@ -328,6 +328,28 @@ same before and after it. A test that ends with every engine passed leaves
 and an event on the same edge as the clear wins, as for the other bits. It is 0
 after the core reset (``rst_n``), and a slice reset does not change it.
 
+A clear near the end of a test acts as the table gives. It holds for a test that
+runs to its end and for one that a power loss aborts, in which every slice engine
+that ran reads failed. A clear on the edge at which ``DONE`` rises leaves
+``BIST_FAIL`` at 1 when an engine failed, because the event wins, and clears it
+when every engine passed, because that edge then brings no event.
+
+.. list-table:: ``BIST_FAIL`` after a clear near the end of a test
+   :header-rows: 1
+
+   * - Clear acts
+     - An engine failed
+     - Every engine passed
+   * - before the edge at which ``DONE`` rises
+     - 1
+     - 0
+   * - on that edge
+     - 1
+     - 0
+   * - after that edge
+     - 0
+     - 0
+
 Slice registers
 ---------------
 
