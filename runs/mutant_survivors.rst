@@ -235,8 +235,9 @@ ones.
      - PASS in all eight: 9,770 to 9,819 checks in 8,817 to 8,854 cycles, no
        ``$error`` from the memory models' checks
 
-The run is not part of a sign-off record and must be repeated by hand after a
-change of the slice.
+The run is not part of a sign-off record. ``make slice-bench-netlists`` now
+makes it on the netlists of the slice's sign-off run, and ``make signoff`` runs
+that target after the slice's sign-off (``runs/bench_weaknesses.rst``).
 
 Reset proofs
 ------------
@@ -425,22 +426,24 @@ Open
   cleared from reset registers at the first edge.
 - The top's ``vec_valid`` at 0 during a slice reset, which the proof of 13
   takes, is checked at every falling edge of the slice clock while the reset is
-  held, in the slice configuration's RTL and gate-level runs (vv3, vv4). It is
-  checked only where the bench goes, and not proved. The top configuration's
-  runs leave the check out (vv6), so the top's routed netlist is not checked
-  for it.
+  held. The check is bound to every ``swc_slice``, so it runs in both
+  configurations, at RTL and on the synthesized and final netlists of both
+  revisions (runs bw1, bw2 and bw5 in ``runs/bench_weaknesses.rst``). It is
+  checked only where the bench goes, and not proved. The top's mutants check
+  flattens the slices and makes no such check.
 - The slice reset released at the entry into test mode with ``rst_n`` high
-  is held for fewer than four edges. The interface description now gives the
+  is held for fewer than four edges. The interface description gives the
   tester's obligation for every slice reset that begins while ``test_mode`` is 0
   and ends while it is 1: ``VDD_SW`` on, and ``rst_n`` held low for at least
-  four ``clk`` edges after ``test_mode`` rises. The check leaves out exactly
-  those releases. It checks the ``rst_n`` reset that follows an entry with
-  ``rst_n`` high, but not the release of a slice reset held from before the
-  entry (``rst_n`` low as ``test_mode`` rises).
-- The slice port bench runs in the mutants and coverage checks and in
-  ``make slice-bench``, but not in the sign-off bench and gate-level checks,
-  which run only the design's own bench. A release does not count it. Its
-  gate-level run (pg1) was made by hand.
+  four ``clk`` edges after ``test_mode`` rises. The check leaves out only the
+  release that the entry itself makes, and counts the edges of a reset held
+  across the entry from the entry. ``test=sequencer`` makes such a reset with
+  the slices off.
+- The slice port bench runs in the mutants and coverage checks, at RTL, because
+  the sign-off command takes an extra bench at RTL alone, and its bench and
+  gate-level checks run only the design's own bench. ``make
+  slice-bench-netlists`` runs it on the slice's synthesized and final netlists,
+  and ``make signoff`` runs that target. A release does not count it.
 - The window memory check was armed in the slice's gate-level runs vv4 and pg1
   and in the top's gate-level run wc1.
 - Mutant numbers follow the RTL. The table in ``tests/cases`` names each
