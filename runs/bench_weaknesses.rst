@@ -1,4 +1,4 @@
-Bench weaknesses of release 1.3 (bw1 to bw16)
+Bench weaknesses of release 1.3 (bw1 to bw17)
 =============================================
 
 Three weaknesses of the bench stood in the open list of release 1.3. The race of
@@ -181,6 +181,10 @@ Runs
    * - bw16
      - ``make slice-bench-netlists`` with the final netlist that bw14 wrote
      - PASS, 10 runs in 7.9 s
+   * - bw17
+     - top, ``--only coverage -j 4``, and ``make slice-bench-mutants``
+     - PASS: 98.8% of lines and 97.6% of branches in 58 s, as in bf6; the port
+       bench, now with the bound check, catches all six mutants
 
 Runs bw7 to bw13 ran in the simulator alone, on copies in ``/tmp`` that were not
 kept.
