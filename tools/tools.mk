@@ -325,6 +325,20 @@ reset-proofs:
 	python3 tools/eqcheck/reset_proof.py valid-m3-slice2 update-s3-slice2-pin4 update-s2-slice0-pin1 read-issued-unreset
 	python3 tools/eqcheck/reset_proof.py --expect differ base-unreset base-reset-value
 
+# Equivalence proofs of top mutants 106 and 9 on cuts of the top, with Yosys and sby, in about 8 minutes
+# The bounded runs must find a deliberate change on each cut, and mutant 106 under a looser rule (test_mode
+# switched, resets of one edge), so a set-up that finds nothing fails them.
+CUT_PROOF := python3 tests/cases/cut_proof.py
+.PHONY: cut-proofs
+cut-proofs:
+	$(CUT_PROOF) control target-select-inverted --depth 24 --test-mode 0
+	$(CUT_PROOF) control target-select-inverted --depth 24 --test-mode 1
+	$(CUT_PROOF) answer answer-gate-slice0 --depth 8 --test-mode 0
+	$(CUT_PROOF) answer answer-gate-slice0 --depth 8 --test-mode 1
+	$(CUT_PROOF) control target-select-shifted --engine bmc --depth 40 --expect differ
+	$(CUT_PROOF) control target-select-inverted --engine bmc --depth 40 --test-mode free --min-edges 1 --expect differ
+	$(CUT_PROOF) answer answer-window-lane-slice0 --engine bmc --depth 56 --expect differ
+
 # Slice port bench in the simulator, on the design and on each mutant that it must catch
 SLICE_BENCH_MUTANTS := answer-gate-slice0 setting-group-any pending-on-write window-read-on-write \
 	answer-gate-reset-inverted bist-start-any-state
