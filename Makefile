@@ -184,7 +184,8 @@ handoff:
 	@! grep '^FAIL' $(HANDOFF_WORK)/checks.txt || { echo "handoff: a check failed, see $(HANDOFF_WORK)"; exit 1; }
 
 # Both levels rebuilt to GDS and revision 2 made from the routed top, then the sign-off of the slice,
-# the top at revision 1 and at revision 2, the project's own checks of both revisions and the hand-off
+# the top at revision 1 and at revision 2, the project's own checks of both revisions, the cut proofs
+# of the top's mutants and the hand-off
 # Every step runs, so one run shows all that fails, and the target fails if any step did. The slice
 # runs first on the GDS copy that the top merges, since the top's runs need a passing run of the
 # slice on that same file. The runs write their figures to runs/signoff.csv, for committing.
@@ -196,6 +197,7 @@ signoff: final-slice finish-top
 	signoff run signoff/swc_top_rev2.toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_OUT)/swc_top-rev2 || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) checks-rev2 || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) cut-proofs || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) handoff || status=1; \
 	test $$status -eq 0 || echo "signoff: a step failed, see above"; \
 	exit $$status
