@@ -335,7 +335,7 @@ cut-proofs:
 	$(CUT_PROOF) control target-select-inverted --depth 24 --test-mode 1
 	$(CUT_PROOF) answer answer-gate-slice0 --depth 8 --test-mode 0
 	$(CUT_PROOF) answer answer-gate-slice0 --depth 8 --test-mode 1
-	$(CUT_PROOF) control target-select-shifted --engine bmc --depth 40 --expect differ
+	$(CUT_PROOF) control target-select-shifted --engine bmc --depth 48 --expect differ
 	$(CUT_PROOF) control target-select-inverted --engine bmc --depth 40 --test-mode free --min-edges 1 --expect differ
 	$(CUT_PROOF) answer answer-window-lane-slice0 --engine bmc --depth 56 --expect differ
 
