@@ -325,7 +325,7 @@ reset-proofs:
 	python3 tools/eqcheck/reset_proof.py valid-m3-slice2 update-s3-slice2-pin4 update-s2-slice0-pin1 read-issued-unreset
 	python3 tools/eqcheck/reset_proof.py --expect differ base-unreset base-reset-value
 
-# Equivalence proofs of top mutants 106 and 9 on cuts of the top, with Yosys and sby, in about 8 minutes
+# Equivalence proofs of top mutants 106 and 9 on cuts of the top, with Yosys and sby, in about ten minutes
 # The bounded runs must find a deliberate change on each cut, and mutant 106 under a looser rule (test_mode
 # switched, resets of one edge), so a set-up that finds nothing fails them.
 CUT_PROOF := python3 tests/cases/cut_proof.py
