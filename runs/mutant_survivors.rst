@@ -56,9 +56,9 @@ memory check. mu6 took 271 s.
 
 At the top, mu5 (372 s) keeps the five survivors of mu1, and one more mutant of
 its draw was proved equivalent by the check itself. The reset proofs below show
-that 13, 19 and 27 change nothing after a reset, but the check does not read
-them. Mutant 9 cannot be seen at the top's ports, and 106 stays with its
-reading.
+that 13, 19 and 27 change nothing after a reset, and the cut proofs that 9 and
+106 change nothing at the top's ports, but the check reads neither, so all five
+stay survivors of the check.
 
 .. code-block:: text
 
@@ -70,6 +70,26 @@ reading.
    all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
    note: survivor 100 (control): rtl/swc_slice_window.v:97: u_window.access_read_issued is never reset
+
+.. list-table:: Survivors of the check and their answers
+   :header-rows: 1
+
+   * - Level
+     - Survivor
+     - Answer
+     - Bound
+   * - top
+     - 9, 106
+     - cut proofs (run cp1), equal at the top's ports
+     - unbounded, every reset of at least four edges, ``test_mode`` 0 and 1
+   * - top
+     - 13, 19, 27
+     - reset proofs (run rp1), equal state at the end of the reset
+     - resets of 4 to 20 edges
+   * - slice
+     - 100
+     - reset proof (run rp1)
+     - resets of 4 to 20 edges
 
 What each survivor changes
 --------------------------
@@ -92,9 +112,11 @@ kills it, the proof that shows it changes nothing, or why it stays.
      - ``rdata_q`` also loads between answers, but the top uses ``reg_rdata``
        only from the cycle of ``reg_ready``, and both designs load the same
        value for it
-     - stays at the top: it shows only at slice 0's ``reg_rdata``, which is no
-       port of ``swc_top``. The same change in the slice is killed by the
-       slice port bench (``answer-gate-slice0``, and 96 in mu6)
+     - proved: equal at the top's ports under the reset rule, by induction on
+       a cut of the top that holds every reader of slice 0's ``reg_rdata``
+       (run cp1). It stays a survivor of the check. The same change in the
+       slice is killed by the slice port bench (``answer-gate-slice0``, and 96
+       in mu6)
    * - top
      - 13
      - ``valid_m3`` of slice 2 without reset
@@ -122,7 +144,9 @@ kills it, the proof that shows it changes nothing, or why it stays.
      - the bridge holds the address from the control edge that raises
        ``pending``, one core cycle before the request pulse, so the select
        loaded in that cycle is the right one
-     - stays, with this reading; no proof of it has ended
+     - proved: equal at the top's ports under the reset rule, by induction on
+       a cut of the top that holds every use of the select (run cp1). It
+       stays a survivor of the check
    * - slice
      - 20
      - setting writes decoded from the offset's index alone, in any group
@@ -400,7 +424,8 @@ Earlier rounds used budgets of 400 to 600 s and left ``test_mode`` free. Mutants
 difference at an address pin of a histogram memory, reached only by switching
 ``test_mode`` every few cycles and by a one-cycle ``rst_n`` pulse in test mode.
 The specification asks for at least four cycles of reset, so that trace is no
-case for a test, and ``test_mode`` has been held at 0 since. With ``test_mode``
+case for a test, and ``test_mode`` has been held at 0 since. The cut proofs
+below find the same kind of difference when they are given that looser rule. With ``test_mode``
 free the CODE_BASE change was found as a difference in 29 s.
 
 Every inconclusive run but one ends with the same diagnosis: no relation between
@@ -411,15 +436,180 @@ in which nothing reads it. The equality therefore holds only under a condition
 has been clocked in reset), which the checker's search does not find. A longer
 budget did not help.
 
+Cut proofs of 9 and 106
+-----------------------
+
+``make cut-proofs`` proves that mutants 9 and 106 change nothing at the top's
+ports, with ``tests/cases/cut_proof.py``, Yosys and sby. The script applies the
+mutant to a copy of the RTL with ``mutate.py``, flattens both tops and moves the
+same instances of each into one module, the cut, whose ports are the signals
+that cross its edge. The rest of the top drives the cut's inputs, which the
+proof leaves free, so the result holds whatever the rest of the top does. The
+two tops differ only inside the cut, so equal outputs of the cut for every input
+sequence mean equal outputs of the top. The script refuses a mutant whose
+instance lies outside the cut.
+
+.. list-table:: Cuts
+   :header-rows: 1
+
+   * - Cut
+     - Mutant
+     - Instances
+     - Ports
+   * - ``control``
+     - 106
+     - ``u_core_reset_sync``, ``u_control_reset_sync``, ``u_axi_lite``,
+       ``u_bridge`` and ``u_regfile``, which holds every use of the select
+     - 106 input ports, 25 output ports
+   * - ``answer``
+     - 9
+     - the same, with ``u_slice_clock_gate0``, slice 0's ``u_regs`` and the
+       clamps of slice 0's ``reg_ready`` and ``reg_rdata``, which hold every
+       reader of the answer data
+     - 127 input ports, 50 output ports
+
+The harness follows *Strobe-window compare core: specification*, sections
+*Clocks and pins* and *Resets*. ``clk`` toggles at every step, and ``ctl_clk``
+rises with every other rising edge of ``clk``, in either phase. The inputs
+change after falling edges of ``clk``. ``rst_n`` and ``ctl_rst_n`` are low at
+the start and free afterwards, but each stays low for at least four rising edges
+of its own clock whenever it falls. ``test_mode`` is held at 0 or at 1 for the
+whole run. Both designs start from one arbitrary state, and every output of the
+cut is compared at every step.
+
+The proof is a k-induction (smtbmc with Yices). Equal outputs alone are not
+inductive, so the run also asserts that every register is alike in both
+designs, except the registers that the mutant lets differ, and a few helper
+assertions about the design. All of them are proved together with the outputs,
+so a wrong helper makes the proof fail and cannot weaken it. The helpers of the
+control cut hold only once the first resets of both domains have acted, 20
+steps after the start, so its induction runs over 24 steps. The harness marks
+the start by a step count, so that an induction cannot begin in a state that
+only claims to be the start.
+
+.. list-table:: Registers left free and helper assertions
+   :header-rows: 1
+
+   * - Cut
+     - Free
+     - Helper
+   * - control
+     - ``u_regfile.target_select``
+     - A core request is raised only with ``core_busy``.
+   * -
+     -
+     - The AXI ready flags are high only in their offer states.
+   * -
+     -
+     - A transfer reaches the bridge, or is offered to it, only while
+       ``pending`` and ``core_busy`` are low.
+   * -
+     -
+     - No stage of the core reset synchronizer releases before its
+       synchronized copy.
+   * -
+     -
+     - While a request is held in the core, out of reset and with an address
+       other than 0, the mutant's select is that of the held address. A control
+       reset sets the address to 0, which decodes to a top register.
+   * -
+     -
+     - Both selects agree wherever an executing access goes to a slice or a
+       histogram memory.
+   * - answer
+     - slice 0's ``rdata_q`` and its answer gate's latch,
+       ``slice_answer_rdata``
+     - Slice 0's ``rdata_q`` is alike in both designs while its
+       ``reg_ready`` is high.
+   * -
+     -
+     - The register file's sampled slice data are alike, slice 0's bits
+       whenever ``slice_answer[0]`` is set.
+
+Each set-up was also run on a change that it must find. These runs are bounded
+checks of the outputs alone, with the same cut, clocks and resets, because
+under induction a helper that names the mutated register fails before any
+output differs. That happened to ``target-select-shifted`` under induction,
+where the helper on the mutant's select failed in the base case.
+
+.. list-table:: Cut proofs (run cp1, ``make cut-proofs``)
+   :header-rows: 1
+
+   * - Entry
+     - Set-up
+     - Expected
+     - Result
+   * - ``target-select-inverted`` (106)
+     - control, ``test_mode`` 0, induction over 24 steps
+     - equal
+     - equal, 42 s
+   * - ``target-select-inverted`` (106)
+     - control, ``test_mode`` 1, induction over 24 steps
+     - equal
+     - equal, 30 s
+   * - ``answer-gate-slice0`` (9)
+     - answer, ``test_mode`` 0, induction over 8 steps
+     - equal
+     - equal, 14 s
+   * - ``answer-gate-slice0`` (9)
+     - answer, ``test_mode`` 1, induction over 8 steps
+     - equal
+     - equal, 12 s
+   * - ``target-select-shifted``, the select one slice off
+     - control, ``test_mode`` 0, 40 steps
+     - differ
+     - differ at ``hist_access_valid`` in step 39, 22 s
+   * - ``target-select-inverted`` (106), ``test_mode`` free between clock
+       edges, resets of one edge or more
+     - control, 40 steps
+     - differ
+     - differ at ``hist_access_valid`` in step 5, 4 s
+   * - ``answer-window-lane-slice0``, slice 0's window lane inverted
+     - answer, ``test_mode`` 0, 56 steps
+     - differ
+     - differ at ``axi_rdata`` in step 49, 416 s
+
+The whole run took 676 s with other jobs on the machine. The first difference
+of ``target-select-shifted`` came one step before the end of its 40 steps, so
+the target now gives it 48, with the same result (step 39, 23 s, by hand).
+
+Mutant 106 under the looser rule repeats the finding of the earlier whole-design
+proof. The run starts with a request held in the bridge, ``test_mode`` at 0 and
+``rst_n`` low for a single edge, and ``test_mode`` rises as the reset ends. The
+register file's asynchronous reset clears the select, but the bridge's
+synchronized reset has not acted, so the request still executes. The design
+loads the select from the held address, the mutant keeps the cleared one, and
+the histogram access does not start. With ``test_mode`` free in the same way
+but every reset held for at least four edges, the bounded check found no
+difference in 40 steps (70 s). With ``test_mode`` held at 1, the induction of 106 ended equal
+even for resets of a single edge (64 s). Both runs were made by hand, with
+``--test-mode free --engine bmc --depth 40`` and with ``--test-mode 1
+--min-edges 1``. As far as these runs reach, the four-edge rule matters to
+106 only where ``test_mode`` changes around a reset.
+
+In test mode every clock gate is held on by its test enable, so mutant 9 is the
+design itself there, and the proof with ``test_mode`` at 1 checks only the
+set-up. The first attempt at 106 used abc's PDR engine on the control cut, with
+the outputs alone, and was stopped after 15 minutes at frame 42 of its search.
+
 Open
 ----
 
-- Top 9 stays a survivor at the top. Its change shows only at slice 0's
-  ``reg_rdata``, which the top's bench cannot see, since a bench may not reach
-  inside the design. The slice port bench checks the same behaviour at the
-  slice's ports.
-- Top 106 stays, with its reading. No proof of it has ended, and the reset
-  proof does not apply, since the change is not a lost reset.
+- Top 9 and 106 stay survivors of the mutants check, which reads no proof, so
+  the top's score stays 26 of 30 and 19 of 20. Both are proved equal at the
+  top's ports at RTL (run cp1), not on a netlist. No test can kill them, since
+  neither changes a port of the top under the reset rule.
+- The cut proofs leave every input of a cut free, which admits more than the
+  rest of the top can do. An equal result is therefore sound, and a difference
+  on a cut would still need a check against the whole top. The resets change
+  only between clock edges, and ``ctl_clk`` rises exactly with ``clk``, so the
+  0.25 ns allowed between their edges is not modelled.
+- The helper assertions are written for this RTL. A change of the register
+  file, the bridge or the AXI port may make the proof of 106 fail until they
+  are updated, and the run then fails rather than passes.
+- ``make cut-proofs`` takes about ten minutes, most of it in the bounded check
+  that must find the inverted window lane, so it runs in ``make signoff`` and
+  not in ``make ci``.
 - The reset proofs cover resets of 4 to 20 clocked edges. A longer reset in test
   mode is not covered by the check, although every mutated register there is
   cleared from reset registers at the first edge.
