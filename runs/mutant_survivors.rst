@@ -47,12 +47,18 @@ reset instead.
      - 30 of 30
      - 19 of 20
      - 100
+   * - ``swc_top``
+     - mu7, with the cut proofs, which the check does not read
+     - 26 of 30
+     - 19 of 20
+     - 9, 13, 19, 27, 106
 
 Runs mu3 and mu4 were made again on the same sources as mu1 and mu2 and killed
 nothing more. The slice bench of mu6 counts as an extra bench, which a release
 does not take: by the design's own bench alone, mu6 reads 28 of 30 (93.3%) and
 17 of 20 (85.0%), since that bench also catches mutant 90 through the window
-memory check. mu6 took 271 s.
+memory check. mu6 took 271 s. mu7 ran on the RTL and bench of release 1.3 with
+``-j 2`` and took 758 s.
 
 At the top, mu5 (372 s) keeps the five survivors of mu1, and one more mutant of
 its draw was proved equivalent by the check itself. The reset proofs below show
