@@ -14,7 +14,6 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TABLE = os.path.join(ROOT, "tests/cases/survivor_mutants.json")
 CELLS = os.path.join(ROOT, "tests/cases/top_proof_cells.v")
-MUTATE = os.path.join(ROOT, "tools/eqcheck/mutate.py")
 CLOCKS = ("clk", "ctl_clk", "rst_n", "ctl_rst_n", "test_mode")
 
 CONTROL = ["u_core_reset_sync", "u_control_reset_sync", "u_axi_lite", "u_bridge", "u_regfile"]
@@ -252,7 +251,7 @@ def write_harness(path, ports, outputs, registers, cut, test_mode, min_edges, in
     return {numbers[index]: check for index, check in checks.items()}
 
 
-def prove(entry, cut, work, test_mode, min_edges, engine, depth, timeout):
+def prove(entry, cut, work, test_mode, min_edges, engine, depth, timeout, mutate):
     name = entry["name"]
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -265,7 +264,7 @@ def prove(entry, cut, work, test_mode, min_edges, engine, depth, timeout):
         return "error"
 
     # Write the mutated sources
-    if run([sys.executable, MUTATE, TABLE, name, os.path.join(work, "rtl"), *design_files()],
+    if run([sys.executable, mutate, TABLE, name, os.path.join(work, "rtl"), *design_files()],
            os.path.join(work, "mutate.log")) != 0:
         log(f"{name}: the mutant could not be applied, see {work}/mutate.log")
         return "error"
@@ -382,6 +381,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("cut", choices=sorted(CUTS))
     parser.add_argument("names", nargs="+")
+    parser.add_argument("--mutate", required=True, help="the script that writes a mutant's sources")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/cut_proofs"))
     parser.add_argument("--test-mode", choices=["0", "1", "free"], default="0")
     parser.add_argument("--min-edges", type=int, default=4)
@@ -401,7 +401,7 @@ def main():
             continue
         work = os.path.realpath(os.path.join(args.out, f"{name}-tm{args.test_mode}-r{args.min_edges}"))
         results[name] = prove(entries[name], args.cut, work, args.test_mode, args.min_edges, args.engine,
-                              args.depth, args.timeout)
+                              args.depth, args.timeout, args.mutate)
 
     missed = [name for name, result in results.items() if result != args.expect]
     for name in missed:
