@@ -328,7 +328,7 @@ reset-proofs:
 # Equivalence proofs of top mutants 106 and 9 on cuts of the top, with Yosys and sby, in about ten minutes
 # The bounded runs must find a deliberate change on each cut, and mutant 106 under a looser rule (test_mode
 # switched, resets of one edge), so a set-up that finds nothing fails them.
-CUT_PROOF := python3 tests/cases/cut_proof.py
+CUT_PROOF := python3 tests/cases/cut_proof.py --mutate tools/eqcheck/mutate.py
 .PHONY: cut-proofs
 cut-proofs:
 	$(CUT_PROOF) control target-select-inverted --depth 24 --test-mode 0
