@@ -671,13 +671,41 @@ block at the west end and is balanced against ``clk`` at the crossings.
 The 32 clock pins of the histogram SRAMs (``A_CLK``, ``B_CLK``, ``A_BIST_CLK``
 and ``B_BIST_CLK`` of each) have a tree of their own. It is built after the
 registers' tree and tapped from the trunk at the stage where the SRAM pins arrive
-a planned macro clock latency of -0.55 ns at the fast corner against the earliest
-register that launches into the macro. That offset covers the SRAMs' hold demand
-at the fast corner (0.35 to 0.40 ns), the derate on the branches that launch and
-capture do not share (about 0.08 ns) and the hold repair's margin of 0.1 ns. The
-tree scales by about 2.2 from the fast corner to the slow one, so the offset is
-about 1.2 ns there. Setup of the register-to-SRAM paths loses the offset, and the
-read-data registers gain it.
+a planned macro clock latency of -0.42 ns at the fast corner against the earliest
+register that launches into the macro. Before the tree is built, the placement
+repair gives the SRAM clock pins that latency and leaves their inputs' hold to
+the repair behind the tree, since at the slow corner the lead is about 2.6 times
+as long. It would otherwise pad the inputs for a hold demand that the tap covers.
+
+The offset is sized from the hold demand measured at the SRAM data inputs on a
+routed top (release 1.3, flat timing on the sign-off parasitics at the fast
+corner), where the pins led by 0.642 to 0.687 ns and the worst hold slack of each
+memory was 0.351 to 0.489 ns. The offset minus the slack gives each memory's
+demand, which includes the 0.05 ns hold uncertainty and the derate on the
+branches that launch and capture do not share.
+
+.. list-table:: Planned SRAM clock offset at the fast corner
+   :header-rows: 1
+
+   * - Term
+     - ns
+   * - SRAM hold time plus uncertainty, less the register's clock-to-output and
+       the wire, at the worst memory (``u_hist2_0``)
+     - 0.232
+   * - 5% derate on the unshared branches: about 1.08 ns from the trunk's first
+       buffer to the launching register and 0.51 ns to the SRAM pin
+     - 0.083
+   * - Hold repair margin
+     - 0.100
+   * - Planned offset, rounded up
+     - 0.42
+
+The tap is chosen on the placed top's estimated wires, on which the demand read
+0.16 to 0.27 ns, so the repair finds the SRAM inputs at least 0.15 ns clear there.
+Routing added 0.05 to 0.12 ns to the offset in release 1.3. The tree scales by about
+2.6 from the fast corner to the slow one, so the offset is about 1.1 to 1.2 ns
+there. Setup of the register-to-SRAM paths loses the offset, and the read-data
+registers gain it.
 
 The south strip's registers hang on their own subtree, whose trunk tap is chosen
 from the arrivals once the tree is built, for the least flat skew over the

@@ -99,9 +99,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_cts.tcl
 export TOP_CONSTRAINTS = $(PROJECT_ROOT)/constraints/swc_top.sdc
 # The histogram memories' clock pins take their own tree, tapped from the trunk where they arrive
-# SRAM_CLOCK_OFFSET ahead of the registers that launch into them at the fast corner. Their inputs want
-# 0.35 to 0.40 ns of hold there, and the offset adds the unshared branches' derate and the hold margin.
-export SRAM_CLOCK_OFFSET = 0.55
+# SRAM_CLOCK_OFFSET ahead of the registers that launch into them at the fast corner. The offset is the
+# hold demand measured at their inputs on the routed top, the unshared branches' derate included, and
+# the hold repair's margin (specification, Clocking and port budgets).
+export SRAM_CLOCK_OFFSET = 0.42
 export SRAM_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 $(SRAM_CTS_ROUTER_ARGS)
 # The strip's subtree takes the latest trunk tap that keeps the estimated flat skew within this
 # budget, which leaves the 0.6 ns limit room for the band's tree to grow in routing.
