@@ -63,7 +63,7 @@ export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/scripts/keepouts.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/scripts/top_cut_rows.tcl
 export PRE_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_trim_rows.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/swc_top/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_strip_vss.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/scripts/top_post_pdn.tcl
 
 # Placement
 # Global placement keeps to the band and the histogram row; the port cells are moved into the pin
