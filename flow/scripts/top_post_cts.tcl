@@ -28,7 +28,7 @@ if {[llength $strip_roots] != 1} {
 # offset at the fast corner
 source $::env(TOP_SCRIPTS)/sram_clock.tcl
 set trunk_nets [list clk]
-for {set index 0} {[[ord::get_db_block] findNet clk_trunk${index}_out] ne "NULL"} {incr index} {
+for {set index 0} {[$block findNet clk_trunk${index}_out] ne "NULL"} {incr index} {
   lappend trunk_nets clk_trunk${index}_out
 }
 sram_clock_tree [lindex $trunk_nets end] $::env(SRAM_CTS_ARGS)
