@@ -447,44 +447,59 @@ proc reconnect {iterm net} {
   dict set ::touched [$net getName] 1
 }
 
-# Drive a net on from a spare buffer near a point, or from a group's two inverters where no buffer is
-# left within ECO_BUFFER_UM of it; return the new net
-proc repeat {driven point name role} {
-  set buffers [expr {[dict exists $::spares sg13g2_buf_2] ? [dict get $::spares sg13g2_buf_2] : {}}]
-  set best_buffer ""
-  foreach instance $buffers {
+# Free spares of a cell
+proc free_spares {master} {
+  return [expr {[dict exists $::spares $master] ? [dict get $::spares $master] : {}}]
+}
+
+# Nearest free repeater to a point, with its distance: a spare buffer within ECO_BUFFER_UM, else the
+# nearest two free inverters of one group, measured by the nearer of them, else the nearest buffer
+proc nearest_repeater {point} {
+  set buffer ""
+  foreach instance [free_spares sg13g2_buf_2] {
     set distance [point_distance [center $instance] $point]
-    if {$best_buffer eq "" || $distance < $best_distance} {
-      set best_buffer $instance
-      set best_distance $distance
+    if {$buffer eq "" || $distance < $buffer_distance} {
+      set buffer $instance
+      set buffer_distance $distance
     }
   }
-  if {$best_buffer ne "" && $best_distance <= $::env(ECO_BUFFER_UM) * $::micron} {
-    set stages [list [take_spare sg13g2_buf_2 $point 1] A X]
-  } else {
-    set pairs [dict create]
-    foreach instance [expr {[dict exists $::spares sg13g2_inv_1] ? [dict get $::spares sg13g2_inv_1] : {}}] {
-      dict lappend pairs [regsub {_inv[0-9]+$} [$instance getName] ""] $instance
+  if {$buffer ne "" && $buffer_distance <= $::env(ECO_BUFFER_UM) * $::micron} {
+    return [list [list $buffer A X] $buffer_distance]
+  }
+  set groups [dict create]
+  foreach instance [free_spares sg13g2_inv_1] {
+    dict lappend groups [regsub {_inv[0-9]+$} [$instance getName] ""] $instance
+  }
+  set pair ""
+  dict for {group members} $groups {
+    if {[llength $members] < 2} {
+      continue
     }
-    set best_pair ""
-    dict for {group members} $pairs {
-      if {[llength $members] < 2} {
-        continue
-      }
-      set distance [point_distance [center [lindex $members 0]] $point]
-      if {$best_pair eq "" || $distance < $pair_distance} {
-        set best_pair [lrange $members 0 1]
-        set pair_distance $distance
-      }
+    set members [lrange $members 0 1]
+    set distance [tcl::mathfunc::min {*}[lmap instance $members {point_distance [center $instance] $point}]]
+    if {$pair eq "" || $distance < $pair_distance} {
+      set pair $members
+      set pair_distance $distance
     }
-    if {$best_pair eq ""} {
-      set stages [list [take_spare sg13g2_buf_2 $point 1] A X]
-    } else {
-      foreach instance $best_pair {
-        dict set ::spares sg13g2_inv_1 [lsearch -all -inline -not -exact [dict get $::spares sg13g2_inv_1] $instance]
-      }
-      set stages [list [lindex $best_pair 0] A Y [lindex $best_pair 1] A Y]
-    }
+  }
+  if {$pair ne ""} {
+    return [list [list [lindex $pair 0] A Y [lindex $pair 1] A Y] $pair_distance]
+  }
+  if {$buffer ne ""} {
+    return [list [list $buffer A X] $buffer_distance]
+  }
+  return [list {} ""]
+}
+
+# Drive a net on from the nearest free repeater to a point; return the new net
+proc repeat {driven point name role} {
+  lassign [nearest_repeater $point] stages distance
+  if {![llength $stages]} {
+    error "func_eco: no free spare buffer or inverter pair is left"
+  }
+  foreach {instance input output} $stages {
+    set master [[$instance getMaster] getName]
+    dict set ::spares $master [lsearch -all -inline -not -exact [dict get $::spares $master] $instance]
   }
   set index 0
   foreach {instance input output} $stages {
@@ -692,31 +707,6 @@ dict for {port iterm} $driven_pins {
   }
 }
 
-# Distance from a point to the nearest free spare buffer, or pair of a group's inverters
-proc repeater_distance {point} {
-  set best ""
-  foreach instance [expr {[dict exists $::spares sg13g2_buf_2] ? [dict get $::spares sg13g2_buf_2] : {}}] {
-    set distance [point_distance [center $instance] $point]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  set groups [dict create]
-  foreach instance [expr {[dict exists $::spares sg13g2_inv_1] ? [dict get $::spares sg13g2_inv_1] : {}}] {
-    dict incr groups [regsub {_inv[0-9]+$} [$instance getName] ""]
-  }
-  foreach instance [expr {[dict exists $::spares sg13g2_inv_1] ? [dict get $::spares sg13g2_inv_1] : {}}] {
-    if {[dict get $groups [regsub {_inv[0-9]+$} [$instance getName] ""]] < 2} {
-      continue
-    }
-    set distance [point_distance [center $instance] $point]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-    }
-  }
-  return $best
-}
-
 # Drive each patch net on through spare buffers toward its loads that stand over ECO_BUFFER_UM from its
 # driver, one for every ECO_REPEAT_UM of the way, so that no spare gate takes a long wire
 # A stage with no free repeater within ECO_BUFFER_UM of its point is left out, since a repeater from
@@ -757,7 +747,7 @@ dict for {name net} $patch_nets {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
     set stage_point [list [expr {$ox + $share * ($tx - $ox)}] [expr {$oy + $share * ($ty - $oy)}]]
-    set nearest [repeater_distance $stage_point]
+    lassign [nearest_repeater $stage_point] repeater nearest
     if {$nearest eq "" || $nearest > $::env(ECO_BUFFER_UM) * $micron} {
       puts "func_eco: no free repeater near stage $stage of $name"
       continue
