@@ -200,3 +200,16 @@ h6,swc_top,handoff,,,,,,,,release_1_3.rst,make handoff of revision 2 on r6: 21 f
 pb3,swc_slice,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r6s: 6.999 mW; clock network 1.542 mW; 87 delay and hold cells on window SRAM inputs
 pb4,swc_top,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r6: 47.917 mW with the slices; the top's own cells 19.921 mW; 11 delay and hold cells on histogram SRAM inputs against 323
 rr6,swc_top,signoff --release,0.059,0.000,0.094,,0,309878,40.1,release_1_3.rst,the release top with --release: SIGNOFF FAIL on the die area alone (31 passed; record 21 of 21)
+bw1-bw17,swc_top,bench,,,,,,,,bench_weaknesses.rst,the bench's weaknesses closed: BIST_FAIL race at the end of completed tests; slice reset check in the top's bench and netlists of both revisions with the reset held across test-mode entry; slice port bench on the slice's netlists; each new check seen failing on a planted fault
+cp1,swc_top,cut proofs,,,,,,,,mutant_survivors.rst,make cut-proofs: top mutants 106 and 9 proved equal by induction with test_mode held at 0 and at 1 and resets of at least four edges; three deliberately wrong cases differ
+mu7,swc_top,mutants,,,,,,,,mutant_survivors.rst,signoff --only mutants after the bench change: 26 of 30 and 19 of 20 as in release 1.3
+ha1,swc_top,analysis,,,,,,,,slice_input_hold.rst,flat and top-alone timing of r6 at the fast corner; hold cells on slice inputs all on tg_sample (451 of 512 bits); SRAM hold demand per memory 0.198 to 0.315 ns; strip fed through one VDD strap
+sk1,swc_slice,6_final,,,,,,,,slice_input_hold.rst,slice tree with a skew bound of 0.1 ns: mean tg_sample hold arc 0.522 ns against 0.526; not taken
+sk2,swc_slice,6_final,,,,,,,,slice_input_hold.rst,slice tree with a skew bound of 0.14 ns: mean tg_sample hold arc 0.417 ns with the slice's insertion delay 0.03 ns lower; not taken
+l1,swc_top,6_final,0.173,0.000,0.028,0.0,,,,sram_clock_offset.rst,SRAM clock offset 0.42 ns and channel straps; flat setup 0.029 ns before the timing ECO; 7 delay cells on SRAM inputs (placement); 440 hold cells on sample inputs by ha1's trace
+ir1,swc_top,ir,,,,,,,,strip_ir_drop.rst,signoff --only ir on l1: VDD 0.242% VDD_SW 0.154% VSS 0.290% (r6 0.640 0.154 0.309)
+l2,swc_top,5_route,,,-0.002,,,,,slice_input_hold.rst,l1 with the sample inputs' hold left to the routed repair: 771 hold buffers at the routed stage; flat hold -0.002 ns at u_slice0 sample registers; the timing ECO stopped; rejected
+l3,swc_top,6_final,0.129,0.000,0.061,0.0,,,,sram_clock_offset.rst,l1 with the planned SRAM lead at placement: 4 delay cells on SRAM inputs (3 from placement 1 from the routed repair)
+l4,swc_top,6_final,0.069,0.000,0.021,0.0,,,,sram_clock_offset.rst,l3 with the SRAM inputs' hold left to the repair behind the tree: no delay cell on an SRAM input; flat setup 0.022 ns before the timing ECO at u_mbist.fail_q; the release's layout
+ir2,swc_top,ir,,,,,,,,strip_ir_drop.rst,signoff --only ir on l4: VDD 0.253% VDD_SW 0.154% VSS 0.305%
+tp1,swc_top,power,,,,,,,,slice_input_hold.rst,signoff --only power on l4 with the release 1.3 bench: 48.004 mW; power breakdown: 588 delay and hold cells on slice inputs 0.403 mW; none on SRAM inputs
