@@ -212,8 +212,9 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        demand, 0.08 ns of derate on the unshared branches and the 0.1 ns repair
        margin. The data inputs also need 0.98 to 1.09 ns at slow, not 0.85 ns.
      - The offset is sized at the fast corner with the derate and the repair
-       margin (0.55 ns planned at fast, about 1.2 ns at slow), and setup at the
-       SRAM inputs absorbs it.
+       margin, and setup at the SRAM inputs absorbs it. Release 1.3 planned
+       0.55 ns from the macro's tables. Release 1.4 plans 0.42 ns from the hold
+       demand measured on release 1.3's routed top (``runs/sram_clock_offset.rst``).
      - Hold at every SRAM input at both corners in every mode in sign-off run
        r6 and in the flat timing check of run c6, and the delay cells on SRAM
        input nets: 323 in release 1.2 (run pb2) against the count of run pb4.

@@ -1,5 +1,5 @@
-Bench weaknesses of release 1.3 (bw1 to bw17)
-=============================================
+Bench weaknesses closed in release 1.4 (bw1 to bw17)
+====================================================
 
 Three weaknesses of the bench stood in the open list of release 1.3. The race of
 a ``BIST_FAIL`` clear with ``DONE``'s edge was tested only at the end of an
