@@ -23,35 +23,35 @@ swc_top,bench_fail_latency_cycles,3
 swc_top,bench_stream_end_ns,369608
 swc_top,bench_stream_start_ns,339518
 swc_top,bench_vectors_per_cycle,1
-swc_top,cell_area_um2,309878
+swc_top,cell_area_um2,309655
 swc_top,core_area_um2,4.15714e+06
 swc_top,die_area_um2,4.18904e+06
 swc_top,excepted_endpoints,62
 swc_top,exceptions,14
-swc_top,hold_slack_ns,0.094158
+swc_top,hold_slack_ns,0.129031
 swc_top,max_delays_ns,22.5
 swc_top,period_ns,7.5
-swc_top,power_mw,47.9172
-swc_top,setup_slack_ns,0.059454
+swc_top,power_mw,48.0045
+swc_top,setup_slack_ns,0.069948
 swc_top,synth_cells,7563
 swc_top,timed_endpoints,20559
-swc_top,wire_length_um,2.35809e+06
+swc_top,wire_length_um,2.37617e+06
 swc_top-rev2,bench_code_latency_cycles,5
 swc_top-rev2,bench_cycles,49754
 swc_top-rev2,bench_fail_latency_cycles,3
 swc_top-rev2,bench_stream_end_ns,370658
 swc_top-rev2,bench_stream_start_ns,340568
 swc_top-rev2,bench_vectors_per_cycle,1
-swc_top-rev2,cell_area_um2,309878
+swc_top-rev2,cell_area_um2,309655
 swc_top-rev2,core_area_um2,4.15714e+06
 swc_top-rev2,die_area_um2,4.18904e+06
 swc_top-rev2,excepted_endpoints,62
 swc_top-rev2,exceptions,14
-swc_top-rev2,hold_slack_ns,0.094161
+swc_top-rev2,hold_slack_ns,0.128987
 swc_top-rev2,max_delays_ns,22.5
 swc_top-rev2,period_ns,7.5
-swc_top-rev2,power_mw,47.8915
-swc_top-rev2,setup_slack_ns,0.056258
+swc_top-rev2,power_mw,47.9818
+swc_top-rev2,setup_slack_ns,0.048302
 swc_top-rev2,synth_cells,7537
 swc_top-rev2,timed_endpoints,20564
-swc_top-rev2,wire_length_um,2.36062e+06
+swc_top-rev2,wire_length_um,2.38075e+06
