@@ -84,3 +84,10 @@ target refuses ideal clocks.
 Run ca2 made the same measurement on the final layouts of release 1.1 (run r2's
 top, whose ECO changed one data-path inverter and no clock cell, and r3's slice
 sign-off parasitics), and every figure of the table above came out the same.
+
+Release 1.4's layout (run ca3, on the parasitics of runs r7s and r7) gives the
+table that the integration notes now carry. Against release 1.3's run of the same
+name (ca2 in ``runs/release_1_3.rst``) the mean over the top's own ``clk``
+registers came 0.093 ns later at the fast corner (1.270 against 1.177 ns) and
+0.140 ns later at the slow one, and the histogram SRAM pins 0.16 ns later at the
+fast corner, with their tap moved from the trunk's first stage to its fifth.

@@ -427,3 +427,40 @@ Delay and hold cells whose output reaches a histogram SRAM input fell from 323
 (pb1) to 87 (pb3), together 0.001 mW. The window memories keep the registers'
 clock: a tree of their own in the slice (run pw5 in ``runs/slice_power.rst``)
 cost more than their delay cells draw.
+
+Release 1.4 (runs pb5 and pb6)
+------------------------------
+
+``make power-breakdown`` on r7s and r7. The slice is release 1.3's layout and
+reads as pb3. The top's own cells draw 20.009 mW against 19.921 mW in pb4, and
+the top with its slices 48.004 mW against 47.917 mW.
+
+.. list-table:: The top's own cells, pb4 against pb6 (mW)
+   :header-rows: 1
+
+   * - Group
+     - pb4
+     - pb6
+   * - Clock network
+     - 5.276 (600 cells)
+     - 5.426 (579)
+   * - Registers
+     - 11.069
+     - 11.056
+   * - Combinational logic
+     - 2.609
+     - 2.466
+   * - Delay and hold cells
+     - 0.513 (1,831 cells)
+     - 0.607 (2,229)
+   * - Memories
+     - 0.453
+     - 0.454
+   * - Total
+     - 19.921
+     - 20.009
+
+No delay or hold cell reaches a histogram SRAM input (11 in pb4). Those on the
+slices' inputs rose from 457 (0.333 mW) to 588 (0.403 mW), and the clock network
+drew 0.15 mW more, which was not traced. ``runs/slice_input_hold.rst`` follows
+the slice inputs.

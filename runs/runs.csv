@@ -213,3 +213,17 @@ l3,swc_top,6_final,0.129,0.000,0.061,0.0,,,,sram_clock_offset.rst,l1 with the pl
 l4,swc_top,6_final,0.069,0.000,0.021,0.0,,,,sram_clock_offset.rst,l3 with the SRAM inputs' hold left to the repair behind the tree: no delay cell on an SRAM input; flat setup 0.022 ns before the timing ECO at u_mbist.fail_q; the release's layout
 ir2,swc_top,ir,,,,,,,,strip_ir_drop.rst,signoff --only ir on l4: VDD 0.253% VDD_SW 0.154% VSS 0.305%
 tp1,swc_top,power,,,,,,,,slice_input_hold.rst,signoff --only power on l4 with the release 1.3 bench: 48.004 mW; power breakdown: 588 delay and hold cells on slice inputs 0.403 mW; none on SRAM inputs
+ts1,swc_top,5_route,0.058,0.000,0.014,,,,,release_1_4.rst,the top with the tree builder's skew bound at 0.15 ns: flat skew 0.508 ns at the routed start; hold +0.014 ns in scan_shift at fast under the timing ECO's 0.02 ns; the ECO stopped; not signed off
+r7s,swc_slice,signoff,0.975,0.000,0.047,,0,230750,65.9,release_1_4.rst,the slice whole with --record and the new bench: SIGNOFF PASS (29 checks); 6.999 mW; IR 0.085%
+rr7s,swc_slice,signoff --release,0.975,0.000,0.047,,0,230750,65.9,release_1_4.rst,the slice with --release: SIGNOFF PASS (30 checks)
+sbn1,swc_slice,slice bench netlists,,,,,,,,release_1_4.rst,make slice-bench-netlists on r7s: PASS 10 runs on the synthesized and final netlists in 9 s
+r7,swc_top,signoff,0.070,0.000,0.129,,0,309655,40.1,release_1_4.rst,the top whole with --record: SIGNOFF OPEN on the die area alone (30 passed); 48.004 mW; IR VDD 0.253% VSS 0.305% VDD_SW 0.154%; worst setup at u_hist0_0; DRC 8394 s
+r7v,swc_top,signoff,0.048,0.000,0.129,,0,309655,40.1,release_1_4.rst,revision 2 on r7's top whole with --record: SIGNOFF OPEN on the die area alone (30 passed); cells added removed resized moved 0; 264 nets rerouted; 47.982 mW
+c7,flat,checks,0.069,0.000,0.021,,,,,release_1_4.rst,make checks on r7s and r7: FAIL on flat skew alone (0.603 ns); scan 11 chains and both four-state runs pass; hold at histogram SRAM inputs +0.230 ns at fast
+c7v,flat,checks,0.048,0.000,0.021,,,,,release_1_4.rst,make checks-rev2 on r7v: FAIL on flat skew alone (0.604 ns); the other checks pass
+ca3,flat,clock arrivals,,,,,,,,clock_arrivals.rst,make clock-arrivals on r7s and r7: clk mean 2.642 ns flat and 2.901 ns over the top alone at slow; histogram SRAM pins 1.377 to 1.408 ns at slow
+h7,swc_top,handoff,,,,,,,,release_1_4.rst,make handoff of revision 2 on r7: 21 files; all 11 checks pass
+pb5,swc_slice,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r7s: 6.999 mW as pb3
+pb6,swc_top,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r7: 48.004 mW; the top's own cells 20.009 mW; 588 delay and hold cells on slice inputs 0.403 mW; none on histogram SRAM inputs
+q3,swc_top,clone build,,,,,,,,release_1_4.rst,a clone of bd8a511 built both levels and revision 2 from an empty build folder in 1777 s; slice top and revision 2 DEF and GDS byte-identical to the working tree's
+ci1,ci,ci,,,,,,,,release_1_4.rst,bash .ci/run on a clone of bd8a511 with an empty home: passed in 1097 s beside the sign-off runs

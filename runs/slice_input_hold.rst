@@ -110,6 +110,7 @@ latest at 2.875 ns, skew 0.473 ns of the 0.6 ns limit in c6), so it was not trie
 Result
 ------
 
-No change reached the cause, and the count stays near release 1.3's. The cells
-now draw from a strip that the channel straps feed (``runs/strip_ir_drop.rst``).
-The release's figures are in its record.
+No change reached the cause. The release's layout (l4, sign-off run r7, power
+breakdown pb6) has 588 such cells drawing 0.403 mW, against 457 and 0.333 mW in
+release 1.3. They now draw from a strip that the channel straps feed
+(``runs/strip_ir_drop.rst``).

@@ -98,6 +98,11 @@ the strip.
      - 0.253
      - 0.154
      - 0.305
+   * - r7
+     - the release's sign-off, l4 with the new bench
+     - 0.253
+     - 0.154
+     - 0.305
 
 ir1 and ir2 are ``signoff run signoff/swc_top.toml --only ir`` on the trial
 layouts, with the slice of release 1.3. The worst ``VDD`` node is still at the
