@@ -215,9 +215,10 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        margin, and setup at the SRAM inputs absorbs it. Release 1.3 planned
        0.55 ns from the macro's tables. Release 1.4 plans 0.42 ns from the hold
        demand measured on release 1.3's routed top (``runs/sram_clock_offset.rst``).
-     - Hold at every SRAM input at both corners in every mode in sign-off run
-       r6 and in the flat timing check of run c6, and the delay cells on SRAM
-       input nets: 323 in release 1.2 (run pb2) against the count of run pb4.
+     - Hold at every SRAM input at both corners in every mode in sign-off runs
+       r6 and r7 and in the flat timing checks of runs c6 and c7, and the delay
+       cells on SRAM input nets: 323 in release 1.2 (run pb2), 11 in release 1.3
+       (pb4) and none in release 1.4 (pb6).
    * - DR19
      - medium
      - Flat skew read 0.561 ns against 0.6 ns. Its ends were a strip register on

@@ -76,7 +76,7 @@ one edit updates both when the outline changes.
      - 397.44
 
 The block's static IR drop was computed with ideal supplies at these taps. It
-came to 0.41% on ``VDD``, 0.32% on ``VSS`` and 0.16% on ``VDD_SW`` (run r1)
+came to 0.25% on ``VDD``, 0.31% on ``VSS`` and 0.15% on ``VDD_SW`` (run r7)
 against the 0.8% that the block may take, so any drop in your grid up to these
 points comes on top of it.
 
@@ -289,7 +289,7 @@ with the top's. The port budgets count from the mean over the top's own
 registers, which is what the block's sign-off sees. No memory is on ``ctl_clk``,
 and every ``ctl_clk`` register is in the top.
 
-.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca2)
+.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca3)
    :header-rows: 1
 
    * - Clock
@@ -299,33 +299,33 @@ and every ``ctl_clk`` register is in the top.
      - Fast
    * - ``clk``
      - 9,070 registers, flat
-     - 2.424 / 2.582 / 2.875
-     - 1.558 / 1.651 / 1.820
-     - 1.068 / 1.129 / 1.222
+     - 2.433 / 2.642 / 3.008
+     - 1.560 / 1.702 / 1.945
+     - 1.065 / 1.172 / 1.337
    * - ``clk``
      - 48 memory clock pins, flat
-     - 1.003 / 1.504 / 2.536
-     - 0.680 / 0.993 / 1.636
-     - 0.496 / 0.703 / 1.128
+     - 1.377 / 1.759 / 2.589
+     - 0.919 / 1.156 / 1.673
+     - 0.665 / 0.819 / 1.162
    * - ``clk``
      - 2,202 registers, top alone
-     - 2.569 / 2.761 / 2.875
-     - 1.632 / 1.751 / 1.820
-     - 1.084 / 1.177 / 1.222
+     - 2.614 / 2.901 / 3.008
+     - 1.628 / 1.863 / 1.945
+     - 1.088 / 1.270 / 1.337
    * - ``clk``
      - 32 memory clock pins, top alone
-     - 1.003 / 1.027 / 1.073
-     - 0.680 / 0.699 / 0.739
-     - 0.496 / 0.510 / 0.544
+     - 1.377 / 1.392 / 1.408
+     - 0.919 / 0.929 / 0.940
+     - 0.665 / 0.671 / 0.680
    * - ``ctl_clk``
      - 154 registers
-     - 2.578 / 2.603 / 2.640
-     - 1.601 / 1.616 / 1.641
-     - 1.074 / 1.083 / 1.101
+     - 2.638 / 2.671 / 2.761
+     - 1.671 / 1.685 / 1.727
+     - 1.141 / 1.150 / 1.169
 
 The histogram SRAMs' clock pins, all four of each macro, take a tree of their own
-that leads the registers that launch into them by 0.64 to 0.69 ns at the fast
-corner and 1.65 to 1.79 ns at the slow one (run c6, against 0.55 ns planned at
+that leads the registers that launch into them by 0.51 to 0.67 ns at the fast
+corner and 1.40 to 1.65 ns at the slow one (run c7, against 0.42 ns planned at
 the fast corner; specification, section *Clocking and port budgets*), so they
 arrive well ahead of the top's registers. The window SRAMs'
 pins in the slices arrive with the slices' registers.
