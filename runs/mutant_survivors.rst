@@ -58,7 +58,9 @@ nothing more. The slice bench of mu6 counts as an extra bench, which a release
 does not take: by the design's own bench alone, mu6 reads 28 of 30 (93.3%) and
 17 of 20 (85.0%), since that bench also catches mutant 90 through the window
 memory check. mu6 took 271 s. mu7 ran on the RTL and bench of release 1.3 with
-``-j 2`` and took 758 s.
+``-j 2`` and took 758 s. The whole sign-off runs of release 1.4, with the new
+bench, read the same: 26 of 30 and 19 of 20 at the top and at revision 2 (r7,
+r7v), 30 of 30 and 19 of 20 at the slice (r7s).
 
 At the top, mu5 (372 s) keeps the five survivors of mu1, and one more mutant of
 its draw was proved equivalent by the check itself. The reset proofs below show
