@@ -93,6 +93,9 @@ ran side by side, beside the clone build q3, a CI run and a trial build.
      - ``bash .ci/run`` on a clone of ``bd8a511`` with an empty home
      - passed in 1,097 s beside the sign-off runs and q3 (929 s in release 1.3,
        on a quieter machine)
+   * - ci2
+     - ``bash .ci/run`` on a clone of ``45aa8fb`` with an empty home
+     - passed in 745 s with no other run on the machine
 
 Flat skew
 ---------

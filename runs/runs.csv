@@ -228,3 +228,4 @@ pb6,swc_top,power breakdown,,,,,,,,power_breakdown.rst,make power-breakdown on r
 q3,swc_top,clone build,,,,,,,,release_1_4.rst,a clone of bd8a511 built both levels and revision 2 from an empty build folder in 1777 s; slice top and revision 2 DEF and GDS byte-identical to the working tree's
 ci1,ci,ci,,,,,,,,release_1_4.rst,bash .ci/run on a clone of bd8a511 with an empty home: passed in 1097 s beside the sign-off runs
 rr7,swc_top,signoff --release,0.070,0.000,0.129,,0,309655,40.1,release_1_4.rst,the release top with --release: SIGNOFF FAIL on the die area alone (31 passed; record 21 of 21)
+ci2,ci,ci,,,,,,,,release_1_4.rst,bash .ci/run on a clone of 45aa8fb with an empty home: passed in 745 s with no other run on the machine
