@@ -12,14 +12,14 @@ module swc_axi_lite (
     input  wire        axi_wvalid,
     output reg         axi_wready,
     output reg  [1:0]  axi_bresp,
-    output reg         axi_bvalid,
+    output wire        axi_bvalid,
     input  wire        axi_bready,
     input  wire [16:0] axi_araddr,
     input  wire        axi_arvalid,
     output reg         axi_arready,
     output reg  [31:0] axi_rdata,
     output reg  [1:0]  axi_rresp,
-    output reg         axi_rvalid,
+    output wire        axi_rvalid,
     input  wire        axi_rready,
 
     output reg         request_valid,
@@ -41,6 +41,8 @@ module swc_axi_lite (
     localparam [2:0] STATE_RESPOND     = 3'd5;
 
     reg  [2:0] state;
+    reg        write_response;
+    reg        read_response;
 
     wire       write_offered;
     wire       write_taken;
@@ -56,18 +58,18 @@ module swc_axi_lite (
     assign unused_address_bits = axi_awaddr[1:0] | axi_araddr[1:0];
 
     // Sequence one transfer at a time
-    // The ready and response flags take the asynchronous reset, so that they
-    // are low from the first moment of a control reset. They feed no register
-    // that crosses to the core clock.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The ready flags feed the request registers, so the whole sequence takes
+    // the reset whose assertion is synchronized, and a transfer can still be
+    // taken up to the second clock edge of a control reset.
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
             state <= STATE_IDLE;
             axi_awready <= 1'b0;
             axi_wready <= 1'b0;
             axi_arready <= 1'b0;
-            axi_bvalid <= 1'b0;
+            write_response <= 1'b0;
             axi_bresp <= 2'b00;
-            axi_rvalid <= 1'b0;
+            read_response <= 1'b0;
             axi_rresp <= 2'b00;
             axi_rdata <= 32'd0;
         end else begin
@@ -100,7 +102,7 @@ module swc_axi_lite (
 
                 STATE_WAIT_WRITE: begin
                     if (response_valid) begin
-                        axi_bvalid <= 1'b1;
+                        write_response <= 1'b1;
                         axi_bresp <= response_code;
                         state <= STATE_RESPOND;
                     end
@@ -108,7 +110,7 @@ module swc_axi_lite (
 
                 STATE_WAIT_READ: begin
                     if (response_valid) begin
-                        axi_rvalid <= 1'b1;
+                        read_response <= 1'b1;
                         axi_rresp <= response_code;
                         axi_rdata <= response_rdata;
                         state <= STATE_RESPOND;
@@ -116,12 +118,12 @@ module swc_axi_lite (
                 end
 
                 STATE_RESPOND: begin
-                    if (axi_bvalid & axi_bready) begin
-                        axi_bvalid <= 1'b0;
+                    if (write_response & axi_bready) begin
+                        write_response <= 1'b0;
                         state <= STATE_IDLE;
                     end
-                    if (axi_rvalid & axi_rready) begin
-                        axi_rvalid <= 1'b0;
+                    if (read_response & axi_rready) begin
+                        read_response <= 1'b0;
                         state <= STATE_IDLE;
                     end
                 end
@@ -132,6 +134,10 @@ module swc_axi_lite (
             endcase
         end
     end
+
+    // Drop the response flags at once on a control reset
+    assign axi_bvalid = write_response & rst_n;
+    assign axi_rvalid = read_response & rst_n;
 
     // Capture the transfer for the bridge
     // These registers feed the registers that cross to the core clock, so

@@ -23,8 +23,8 @@ module swc_reset_sync (
         end
     end
 
-    // Both edges synchronized: crossing registers use this one as a
-    // synchronous reset, so that its assertion is a timed data input.
+    // Both edges synchronized, so that a register on this copy changes on a
+    // reset only after a clock edge, on a timed path
     always @(posedge clk) begin
         sync1 <= rst_n_in;
         sync2 <= sync1;

@@ -166,6 +166,10 @@ module swc_top (
     wire         mbist_wr_men;
 
     // Synchronize the resets
+    // Every core register but the isolation registers takes the copy whose
+    // assertion is synchronized, so that a core reset reaches a memory's
+    // control pins and the control side only after a clock edge. The
+    // isolation registers take the reset at once.
     swc_reset_sync u_core_reset_sync (
         .clk            (clk),
         .rst_n_in       (rst_n),
@@ -187,7 +191,7 @@ module swc_top (
         .RESET_VALUE (1'b0)
     ) u_pwr_good_sync (
         .clk   (clk),
-        .rst_n (core_rst_n),
+        .rst_n (core_rst_n_sync),
         .d     (pwr_good),
         .q     (pwr_good_sync)
     );
@@ -256,7 +260,7 @@ module swc_top (
 
     swc_regfile u_regfile (
         .clk                (clk),
-        .rst_n              (core_rst_n),
+        .rst_n              (core_rst_n_sync),
         .rst_n_sync         (core_rst_n_sync),
         .request            (core_request),
         .request_write      (core_write),
@@ -340,7 +344,7 @@ module swc_top (
     // Vector pipeline
     swc_vector_pipe u_vector_pipe (
         .clk        (clk),
-        .rst_n      (core_rst_n),
+        .rst_n      (core_rst_n_sync),
         .accept     (accept),
         .flush      (flush),
         .ps_valid   (ps_valid),
@@ -367,7 +371,7 @@ module swc_top (
         .MEMORIES   (8)
     ) u_mbist (
         .clk      (clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (core_rst_n_sync),
         .start    (hist_bist_start),
         .bist_en  (mbist_en),
         .mem_men  (mbist_men),
@@ -484,7 +488,7 @@ module swc_top (
 
     swc_hist_update u_hist_update0 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
@@ -609,7 +613,7 @@ module swc_top (
 
     swc_hist_update u_hist_update1 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
@@ -734,7 +738,7 @@ module swc_top (
 
     swc_hist_update u_hist_update2 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
@@ -859,7 +863,7 @@ module swc_top (
 
     swc_hist_update u_hist_update3 (
         .clk       (clk),
-        .rst_n     (core_rst_n),
+        .rst_n     (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
