@@ -5,7 +5,8 @@ include tools/tools.mk
 SIGNOFF_OUT := build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci test bench-top bench-slice bench-rev2 coverage-top mutants-top early-slice early-top check-sync-resets clean
+.PHONY: all ci test bench-top bench-slice bench-rev2 coverage-top mutants-top early-slice early-top check-sync-resets \
+	check-reset-paths clean
 
 all: place-slice views-slice place-top
 
@@ -36,9 +37,20 @@ early-top: $(TOP_BUILD)/synth/swc_top.v
 check-sync-resets: $(TOP_BUILD)/synth/swc_top.v
 	python3 scripts/check_sync_resets.py $< 'u_bridge.*' 'u_axi_lite.request_*'
 
+# No memory control pin, crossing register or register feeding one is reached from a register that a reset
+# clears between clock edges, unless a register on a synchronized reset stands between them
+RESET_PATHS_NETLIST ?= $(TOP_BUILD)/synth/swc_top.v
+check-reset-paths: $(RESET_PATHS_NETLIST) $(SLICE_BUILD)/synth/swc_slice.v
+	python3 -B scripts/check_reset_paths.py --netlist $(RESET_PATHS_NETLIST) \
+		--liberty $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		--liberty $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+		--block $(SLICE_BUILD)/synth/swc_slice.v --block-reset swc_slice:rst_n --reset rst_n --reset ctl_rst_n \
+		--synchronized 'u_core_reset_sync.sync2*' --synchronized 'u_control_reset_sync.sync2*' \
+		--constant test_mode=0 --constant scan_en=0
+
 # Everything that CI runs on a landing
 ci: bench-top bench-slice bench-rev2 slice-bench slice-bench-mutants reset-proofs coverage-top mutants-top ci-flow equiv-slice \
-	early-slice early-top check-sync-resets
+	early-slice early-top check-sync-resets check-reset-paths
 
 test: ci
 
