@@ -1,7 +1,7 @@
 // Fail histogram update of one slice
 module swc_hist_update (
     input  wire        clk,
-    input  wire        rst_n,
+    input  wire        rst_n_sync,
     input  wire        flush,
     input  wire        vec_valid,
     input  wire [7:0]  vec_set,
@@ -85,12 +85,20 @@ module swc_hist_update (
     assign access_write_start = access_start & acc_write;
 
     // Read address into the SRAM at edge S
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The memory enables take the reset through their data input, so that a
+    // reset turns an access off at a clock edge.
+    always @(posedge clk) begin
+        if (!rst_n_sync) begin
             read_enable <= 1'b0;
-            lookup_valid <= 1'b0;
         end else begin
             read_enable <= (vec_valid & ~flush) | access_read_start;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
+            lookup_valid <= 1'b0;
+        end else begin
             lookup_valid <= vec_valid & ~flush;
         end
     end
@@ -104,8 +112,8 @@ module swc_hist_update (
     end
 
     // Follow the SRAM read at edge S+1
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
             fetch_valid <= 1'b0;
         end else begin
             fetch_valid <= lookup_valid & ~flush;
@@ -134,8 +142,8 @@ module swc_hist_update (
     end
 
     // Register read data, fail bits and count source at edge S+2
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
             update_valid <= 1'b0;
             fail_reg <= 8'd0;
         end else begin
@@ -175,17 +183,21 @@ module swc_hist_update (
     endgenerate
 
     // Register the new counts at edge S+3, written at S+4
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
             write_valid <= 1'b0;
-            write_enable <= 2'b00;
         end else begin
             write_valid <= update_valid & ~flush;
-            if (access_write_start) begin
-                write_enable <= {acc_half, ~acc_half};
-            end else begin
-                write_enable <= {2{update_valid & ~flush}};
-            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n_sync) begin
+            write_enable <= 2'b00;
+        end else if (access_write_start) begin
+            write_enable <= {acc_half, ~acc_half};
+        end else begin
+            write_enable <= {2{update_valid & ~flush}};
         end
     end
 
@@ -201,8 +213,8 @@ module swc_hist_update (
 
     // Keep the two words written last for forwarding. The distance 3 match
     // is taken from older_set a cycle early, so oldest needs no set.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
             older_valid <= 1'b0;
         end else begin
             older_valid <= write_valid;
@@ -217,8 +229,8 @@ module swc_hist_update (
 
     // Track the access: read data is registered two edges after the address,
     // a write is done one edge after its registers
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_n_sync) begin
+        if (!rst_n_sync) begin
             access_lookup <= 1'b0;
             access_fetch <= 1'b0;
             access_store <= 1'b0;

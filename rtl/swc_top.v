@@ -488,7 +488,7 @@ module swc_top (
 
     swc_hist_update u_hist_update0 (
         .clk       (clk),
-        .rst_n     (core_rst_n_sync),
+        .rst_n_sync (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
@@ -613,7 +613,7 @@ module swc_top (
 
     swc_hist_update u_hist_update1 (
         .clk       (clk),
-        .rst_n     (core_rst_n_sync),
+        .rst_n_sync (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
@@ -738,7 +738,7 @@ module swc_top (
 
     swc_hist_update u_hist_update2 (
         .clk       (clk),
-        .rst_n     (core_rst_n_sync),
+        .rst_n_sync (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
@@ -863,7 +863,7 @@ module swc_top (
 
     swc_hist_update u_hist_update3 (
         .clk       (clk),
-        .rst_n     (core_rst_n_sync),
+        .rst_n_sync (core_rst_n_sync),
         .flush     (flush),
         .vec_valid (hist_valid),
         .vec_set   (hist_set),
