@@ -46,3 +46,35 @@ foreach kind {2P 1P} {
   }
 }
 
+
+# Reset assertion into the memories
+# The timer leaves the registers' clear and set arcs out unless told, so the paths on which a reset turns
+# a register off and reaches a memory's inputs are timed here with those arcs, whatever launches the reset.
+set sta_preset_clear_arcs_enabled 1
+set clear_pins [get_pins -hierarchical -filter "lib_pin_name == RESET_B || lib_pin_name == SET_B"]
+set memory_pins {}
+foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {![string match *CLK [get_property $pin lib_pin_name]]} {
+      lappend memory_pins $pin
+    }
+  }
+}
+if {[llength $clear_pins] == 0 || [llength $memory_pins] == 0} {
+  error "flat_timing: [llength $clear_pins] clear pins and [llength $memory_pins] memory inputs found"
+}
+set reset_line "FLAT_RESET mode=$mode corner=$corner"
+foreach {name delay} {setup max hold min} {
+  set paths [find_timing_paths -through $clear_pins -to $memory_pins -path_delay $delay -sort_by_slack \
+    -group_path_count 1]
+  if {[llength $paths] == 0} {
+    append reset_line " ${name}_paths=0"
+    continue
+  }
+  set path [lindex $paths 0]
+  append reset_line [format " %s_paths=%d %s_wns=%.3f %s_end=%s" $name [llength $paths] $name \
+    [get_property $path slack] $name [get_full_name [get_property $path endpoint]]]
+}
+report_checks -through $clear_pins -to $memory_pins -path_delay max -format full_clock_expanded -digits 3
+report_checks -through $clear_pins -to $memory_pins -path_delay min -format full_clock_expanded -digits 3
+puts $reset_line
