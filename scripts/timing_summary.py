@@ -9,6 +9,7 @@ import sys
 MODES = ("func", "slices_off", "scan_shift")
 CORNERS = ("slow", "fast")
 SRAM_KINDS = {"2P": "histogram", "1P": "window"}
+RESET_MODES = ("func", "slices_off")
 
 
 def main():
@@ -21,6 +22,7 @@ def main():
     problems = []
     rows = []
     sram_rows = []
+    reset_rows = []
     parasitics = {}
     for mode in MODES:
         for corner in CORNERS:
@@ -70,6 +72,21 @@ def main():
                     problems.append(f"{mode} {corner}: no timed input on the {kind} SRAMs")
                     continue
                 sram_rows.append((mode, corner, kind, sram))
+            reset_lines = [line for line in log if line.startswith("FLAT_RESET ")]
+            if len(reset_lines) != 1:
+                problems.append(f"{mode} {corner}: {len(reset_lines)} reset lines in {path}")
+                continue
+            fields = dict(re.findall(r"(\w+)=(\S+)", reset_lines[0]))
+            try:
+                counts = {name: int(fields[f"{name}_paths"]) for name in ("setup", "hold")}
+                slacks = {name: float(fields[f"{name}_wns"]) for name in counts if counts[name]}
+            except (KeyError, ValueError):
+                problems.append(f"{mode} {corner}: reset line not understood: {reset_lines[0].strip()}")
+                continue
+            if mode in RESET_MODES and not all(counts.values()):
+                problems.append(f"{mode} {corner}: no timed path from the reset synchronizers")
+                continue
+            reset_rows.append((mode, corner, slacks, {name: fields.get(f"{name}_end", "") for name in slacks}))
 
     # Print the table and judge the slack
     print(f"flat timing with {arguments.parasitics}")
@@ -90,6 +107,16 @@ def main():
         print(f"{mode:<12}{corner:<8}{SRAM_KINDS[kind]:<11}{timed:>7}{hold:>10.3f}{setup:>11.3f}  {worst}")
         if hold < 0:
             problems.append(f"{mode} {corner}: hold slack {hold:.3f} ns at the {SRAM_KINDS[kind]} SRAM input {worst}")
+    print("Reset assertion from the synchronizers' last stages, through the clear arcs, worst slack")
+    print(f"{'mode':<12}{'corner':<8}{'setup WNS':>11}{'hold WNS':>10}  worst setup at")
+    for mode, corner, slacks, ends in reset_rows:
+        if not slacks:
+            print(f"{mode:<12}{corner:<8}{'none':>11}{'none':>10}  resets held by the mode")
+            continue
+        print(f"{mode:<12}{corner:<8}{slacks['setup']:>11.3f}{slacks['hold']:>10.3f}  {ends['setup']}")
+        for name, slack in slacks.items():
+            if slack < 0:
+                problems.append(f"{mode} {corner}: reset assertion {name} slack {slack:.3f} ns at {ends[name]}")
     for problem in problems:
         print(f"check-flat-timing: {problem}")
     if problems:
