@@ -7,7 +7,7 @@ import itertools
 import re
 import sys
 
-from netlist import Level, NetlistError, evaluate, read_liberty, read_verilog
+from netlist import Level, NetlistError, evaluate, read_libraries, read_verilog
 
 ASYNC_PINS = ("RESET_B", "SET_B")
 CLOCK_GATE_OUTPUT = "GCLK"
@@ -27,12 +27,7 @@ def main():
     arguments = parser.parse_args()
 
     # Read the netlist, the cells and the blocks
-    cells = {}
-    for path in arguments.liberty:
-        read_liberty(path, cells)
-    blocks = {}
-    for path in arguments.block:
-        blocks.update(read_verilog(path))
+    cells, blocks = read_libraries(arguments.liberty, arguments.block)
     modules = read_verilog(arguments.netlist)
     if len(modules) != 1:
         sys.exit(f"reset paths: {arguments.netlist} holds {len(modules)} modules, expected the top alone")

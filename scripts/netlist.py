@@ -47,6 +47,17 @@ def read_liberty(path, cells=None):
     return cells
 
 
+# Read the cells of several Liberty files and the modules of hardened blocks' netlists
+def read_libraries(liberty_paths, block_paths):
+    cells = {}
+    for path in liberty_paths:
+        read_liberty(path, cells)
+    blocks = {}
+    for path in block_paths:
+        blocks.update(read_verilog(path))
+    return cells, blocks
+
+
 # Evaluate a Liberty function for one assignment of its inputs
 def evaluate(function, values):
     expression = function.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")

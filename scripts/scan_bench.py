@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-from netlist import Level, read_liberty, read_verilog
+from netlist import Level, read_libraries, read_verilog
 
 MARKER = "11010001"
 SHIFT_PERIOD_NS = 40
@@ -58,12 +58,7 @@ def main():
     if not chains:
         sys.exit("scan bench: no chain traced")
     top = read_verilog(arguments.top)[traced["top"]]
-    cells = {}
-    for path in arguments.liberty:
-        read_liberty(path, cells)
-    blocks = {}
-    for path in arguments.block:
-        blocks.update(read_verilog(path))
+    cells, blocks = read_libraries(arguments.liberty, arguments.block)
     level = Level(top, cells, blocks)
 
     # Find the slice resets and the clamp enables, which must hold while the chains shift

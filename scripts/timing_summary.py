@@ -32,59 +32,51 @@ def main():
                 continue
             with open(path) as handle:
                 log = handle.readlines()
-            spef_lines = [line for line in log if line.startswith("FLAT_SPEF ")]
-            if len(spef_lines) != 1:
-                problems.append(f"{mode} {corner}: {len(spef_lines)} parasitics lines in {path}")
-            else:
-                spef = dict(re.findall(r"(\w+)=(\S+)", spef_lines[0]))
+            where = f"{mode} {corner}"
+            spef = single_line(log, "FLAT_SPEF ", where, problems)
+            if spef is not None:
                 files = (spef.get("top"), spef.get("slice"))
                 if spef.get("corner") != corner or None in files:
-                    problems.append(f"{mode} {corner}: parasitics line not understood: {spef_lines[0].strip()}")
+                    problems.append(f"{where}: parasitics line not understood: {spef}")
                 elif parasitics.setdefault(corner, files) != files:
-                    problems.append(f"{mode} {corner}: other parasitics than the corner's other modes")
-            lines = [line for line in log if line.startswith("FLAT_TIMING ")]
-            if len(lines) != 1:
-                problems.append(f"{mode} {corner}: {len(lines)} result lines in {path}")
+                    problems.append(f"{where}: other parasitics than the corner's other modes")
+            fields = single_line(log, "FLAT_TIMING ", where, problems)
+            if fields is None:
                 continue
-            fields = dict(re.findall(r"(\w+)=(\S+)", lines[0]))
             try:
                 row = {name: float(fields[name]) for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tns")}
             except (KeyError, ValueError):
-                problems.append(f"{mode} {corner}: result line not understood: {lines[0].strip()}")
+                problems.append(f"{where}: result line not understood: {fields}")
                 continue
             if fields.get("mode") != mode or fields.get("corner") != corner:
                 problems.append(f"{mode} {corner}: the log holds {fields.get('mode')} {fields.get('corner')}")
             rows.append((mode, corner, row))
             for kind in SRAM_KINDS:
-                sram_lines = [line for line in log if line.startswith("FLAT_SRAM ") and f" kind={kind} " in line]
-                if len(sram_lines) != 1:
-                    problems.append(f"{mode} {corner}: {len(sram_lines)} SRAM lines of kind {kind} in {path}")
+                fields = single_line(log, "FLAT_SRAM ", where, problems, f" kind={kind} ")
+                if fields is None:
                     continue
-                fields = dict(re.findall(r"(\w+)=(\S+)", sram_lines[0]))
                 try:
                     timed = int(fields["timed"])
                     sram = (int(fields["pins"]), timed, float(fields["hold_wns"]), float(fields["setup_wns"]),
                             fields["worst_hold"]) if timed else None
                 except (KeyError, ValueError):
-                    problems.append(f"{mode} {corner}: SRAM line not understood: {sram_lines[0].strip()}")
+                    problems.append(f"{where}: SRAM line not understood: {fields}")
                     continue
                 if sram is None:
                     problems.append(f"{mode} {corner}: no timed input on the {kind} SRAMs")
                     continue
                 sram_rows.append((mode, corner, kind, sram))
-            reset_lines = [line for line in log if line.startswith("FLAT_RESET ")]
-            if len(reset_lines) != 1:
-                problems.append(f"{mode} {corner}: {len(reset_lines)} reset lines in {path}")
+            fields = single_line(log, "FLAT_RESET ", where, problems)
+            if fields is None:
                 continue
-            fields = dict(re.findall(r"(\w+)=(\S+)", reset_lines[0]))
             try:
                 counts = {name: int(fields[f"{name}_paths"]) for name in ("setup", "hold")}
                 slacks = {name: float(fields[f"{name}_wns"]) for name in counts if counts[name]}
             except (KeyError, ValueError):
-                problems.append(f"{mode} {corner}: reset line not understood: {reset_lines[0].strip()}")
+                problems.append(f"{where}: reset line not understood: {fields}")
                 continue
             if mode in RESET_MODES and not all(counts.values()):
-                problems.append(f"{mode} {corner}: no timed path from the reset synchronizers")
+                problems.append(f"{where}: no timed reset path into the memories")
                 continue
             reset_rows.append((mode, corner, slacks, {name: fields.get(f"{name}_end", "") for name in slacks}))
 
@@ -107,7 +99,7 @@ def main():
         print(f"{mode:<12}{corner:<8}{SRAM_KINDS[kind]:<11}{timed:>7}{hold:>10.3f}{setup:>11.3f}  {worst}")
         if hold < 0:
             problems.append(f"{mode} {corner}: hold slack {hold:.3f} ns at the {SRAM_KINDS[kind]} SRAM input {worst}")
-    print("Reset assertion from the synchronizers' last stages, through the clear arcs, worst slack")
+    print("Reset assertion into the memories, through the registers' clear arcs, worst slack")
     print(f"{'mode':<12}{'corner':<8}{'setup WNS':>11}{'hold WNS':>10}  worst setup at")
     for mode, corner, slacks, ends in reset_rows:
         if not slacks:
@@ -123,6 +115,15 @@ def main():
         print("check-flat-timing: FAIL")
         sys.exit(1)
     print("check-flat-timing: PASS")
+
+
+# The fields of the one line of a session log that starts with the prefix, or None with the problem noted
+def single_line(log, prefix, where, problems, contains=""):
+    lines = [line for line in log if line.startswith(prefix) and contains in line]
+    if len(lines) != 1:
+        problems.append(f"{where}: {len(lines)} {prefix.strip()}{contains.rstrip()} lines")
+        return None
+    return dict(re.findall(r"(\w+)=(\S+)", lines[0]))
 
 
 if __name__ == "__main__":
