@@ -40,29 +40,30 @@ module swc_bridge (
     reg [1:0]  held_code;
     reg [31:0] held_rdata;
 
-    // Every register here takes its own domain's synchronized reset, so a
-    // reset of one side changes what the other side captures only at a clock
-    // edge. A control edge is seen by the core one core cycle later, and a
+    // Every register here with a reset takes its own domain's synchronized
+    // reset, so a reset of one side changes what the other side captures only
+    // at a clock edge. A control edge is seen by the core one core cycle later, and a
     // core edge by the control side one or two core cycles later.
 
     // Hold the request until the core answers or goes into reset
     always @(posedge ctl_clk) begin
         if (!ctl_rst_n_sync) begin
             pending <= 1'b0;
-            held_write <= 1'b0;
-            held_address <= 15'd0;
-            held_wdata <= 32'd0;
-            held_wstrb <= 4'd0;
-        end else begin
-            if (request_valid) begin
-                pending <= 1'b1;
-                held_write <= request_write;
-                held_address <= request_address;
-                held_wdata <= request_wdata;
-                held_wstrb <= request_wstrb;
-            end else if (response_valid) begin
-                pending <= 1'b0;
-            end
+        end else if (request_valid) begin
+            pending <= 1'b1;
+        end else if (response_valid) begin
+            pending <= 1'b0;
+        end
+    end
+
+    // Keep the request's fields through a control reset, because the core
+    // reads them while it executes a request that it took before the reset
+    always @(posedge ctl_clk) begin
+        if (request_valid) begin
+            held_write <= request_write;
+            held_address <= request_address;
+            held_wdata <= request_wdata;
+            held_wstrb <= request_wstrb;
         end
     end
 
