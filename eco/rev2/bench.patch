@@ -64,7 +64,7 @@
          longint  pwr_req_rise_edge;
          longint  pwr_req_fall_edge;
          longint  first_code_edge;
-@@ -1326,8 +1327,14 @@
+@@ -1404,8 +1405,14 @@
                  fail($sformatf("BIST_STATUS %h at the end of a BIST of slices %b and histograms %b, expected %h",
                                 data, slices, hist, {25'h0, hist_failing, slices_failing, 2'b10}));
              read_expect(REG_BIST_CTRL, {27'h0, hist, slices}, "BIST_CTRL after BIST");
@@ -81,7 +81,7 @@
              read_status(own, power);
              if (own == OWN_FREE)
                  checks++;
-@@ -1428,6 +1435,7 @@
+@@ -1506,6 +1513,7 @@
              last_count_edge = -1;
              pwr_req_seen = 1'b0;
              codes_zero_prev = 1'b1;
@@ -89,7 +89,7 @@
              monitor_hold = 0;
              test_mode_seen = 1'b0;
              pwr_req_rise_edge = -1;
-@@ -2004,15 +2012,17 @@
+@@ -2087,15 +2095,17 @@
              else
                  fail($sformatf("BIST_STATUS %h after power loss during the slice BIST", data));
              read_reg(REG_ERROR, data, RESP_OKAY, "ERROR");
@@ -112,7 +112,7 @@
              read_expect(REG_ERROR, 32'h0, "ERROR after clear");
              histogram.clear();
              check_hist_sets('{0, 3, 128, 255}, "histograms after the histogram BIST");
-@@ -2028,8 +2038,8 @@
+@@ -2111,8 +2121,8 @@
              release_old_codes();
              slices_off_model();
              read_expect(REG_BIST_STATUS, 32'h1A, "BIST_STATUS after power loss during the BIST of slices 1 and 2");
@@ -123,7 +123,7 @@
              power_on();
  
              // engines of a subset of slices, then one slice with the histograms
-@@ -2809,6 +2819,7 @@
+@@ -2892,6 +2902,7 @@
              -> drive_changed;
              core_reset_active = 1'b1;
              acceptance_belief = ACC_NO;
@@ -131,7 +131,7 @@
              for (int i = 0; i < 16; i++)
                  if (pipe[i].edge_s4 > edge_count - 9)
                      pipe[i].reset_cut = 1'b1;
-@@ -3047,6 +3058,414 @@
+@@ -3245,6 +3256,414 @@
          endtask
  
  
@@ -546,7 +546,7 @@
          // main sequence of a run
          task run();
              if (!$value$plusargs("test=%s", test_name))
-@@ -3064,6 +3483,7 @@
+@@ -3262,6 +3681,7 @@
                  "power":     test_power();
                  "sequencer": test_sequencer();
                  "resets":    test_resets();
