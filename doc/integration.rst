@@ -87,8 +87,10 @@ Drive ``clk`` at 133 MHz (7.5 ns) and ``ctl_clk`` at half that rate, divided fro
 the same source, so that every rising edge of ``ctl_clk`` lies within 0.25 ns of a
 rising edge of ``clk`` at the block's pins. Hold ``rst_n`` low for at least four
 ``clk`` cycles and ``ctl_rst_n`` for four ``ctl_clk`` cycles, with the clocks
-running. Both resets assert asynchronously and are released through two-stage
-synchronizers. Either can be applied alone.
+running. Either reset can fall at any time and can be applied alone. Both are
+released through two-stage synchronizers. The block's registers take a reset
+at the second or third edge of their clock, except the isolation registers, which clamp
+at once, and the control port's response flags, which drop at once.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -99,24 +101,30 @@ synchronizers. Either can be applied alone.
      - Isolation engages at once. The slices are held in reset and their clocks
        stop, and ``pwr_req`` drops at a later clock edge, after isolation. The
        power state is OFF, ownership is FREE and every core register takes its
-       reset value. Vectors are dropped. Histogram words keep their contents,
-       except the word of a vector in flight, which can miss its last update.
-       The control side completes a transfer it has already accepted with
-       SLVERR and then holds its ready signals low until the core is out of
-       reset.
+       reset value. ``ps_fail`` shows the fails of one more vector, at the
+       first ``clk`` edge after the fall, and is 0 from the second. Later
+       vectors are dropped. Histogram words keep their contents, except the
+       word of a vector in flight, each of whose counts reads either its value
+       before the vector or its value after it. The control side completes with
+       SLVERR every transfer that the core has not answered before the reset
+       reaches it, takes none after the fifth ``clk`` edge of the reset, and
+       holds its ready signals low until the core is out of reset.
    * - ``ctl_rst_n``
      - The transfer in flight on the control port is abandoned with no
-       response, and the ready signals stay low during the reset. The core's
-       registers are kept. A write whose request had reached the core takes
-       effect, and one that had not is dropped.
+       response. The ready signals can still be 1 at the first two ``ctl_clk``
+       edges of the reset, and a transfer taken there is abandoned the same
+       way. The core's registers are kept. Such a write takes effect if its
+       request reached the core before the control side took the reset, and is
+       dropped otherwise.
    * - Slice reset
      - Driven by the power sequencer, or by ``rst_n`` when ``test_mode`` is 1.
        The loop, drift and slice registers take their reset values. The window
        memories are not cleared, but their contents are lost whenever
        ``VDD_SW`` is off.
 
-The AXI ready signals stay low during either reset and for two cycles after its
-release.
+The AXI ready signals stay low from the third ``ctl_clk`` edge of a control
+reset and after the fifth ``clk`` edge of a core reset, until two synchronizer
+cycles after the reset's release.
 
 Switching the slices
 --------------------

@@ -161,12 +161,12 @@ edge.
 AXI transfers
 -------------
 
-The control port serves one transfer at a time. It takes a write when both
-``axi_awvalid`` and ``axi_wvalid`` are 1, raising ``axi_awready`` and
-``axi_wready`` together, and a read when ``axi_arvalid`` is 1 and no complete
-write is waiting. When a write and a read are offered in the same cycle, the write
-is done first. A write response or read data is returned before the next transfer
-is taken.
+The control port serves one transfer at a time. It raises ``axi_awready`` and
+``axi_wready`` together for a write, or ``axi_arready`` for a read, and chooses at
+the ``ctl_clk`` edge before the handshake: a write when ``axi_awvalid`` and
+``axi_wvalid`` are both 1 there, else a read when ``axi_arvalid`` is 1. A write
+completed after that edge therefore follows the read. A write response or read
+data is returned before the next transfer is taken.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -198,13 +198,15 @@ is taken.
    * - Address outside every region below
      - DECERR
      - nothing written, read data 0
-   * - Transfer taken while the core goes into reset
-     - SLVERR
+   * - Transfer outstanding when ``rst_n`` falls, or taken up to the fifth ``clk``
+       edge after it, whatever its address
+     - SLVERR, unless the core answered it before the reset reached the control
+       side
      - the write may or may not have taken effect
 
 Read data is 0 wherever a register has no bit. Address bits 1:0 are ignored.
-DECERR takes precedence over every SLVERR cause, so a partial-strobe write to an
-unmapped address answers DECERR.
+DECERR takes precedence over every SLVERR cause except a core reset, so a
+partial-strobe write to an unmapped address answers DECERR.
 
 Address map
 -----------
@@ -267,7 +269,7 @@ Top registers
    * - ``0x014``
      - ``PWR_TIMEOUT``
      - RW
-     - 15:0 cycles allowed for each power wait
+     - 15:0 cycles allowed for each power wait, 0 acts as 1
      - ``0x1000``
    * - ``0x018``
      - ``BIST_CTRL``
@@ -291,6 +293,9 @@ is refused.
 new power-on. Writing the present value answers OKAY and changes nothing. Writing the other value starts the power-on or
 power-off sequence, and is refused unless the ownership state is FREE and the
 power state is OFF or ON.
+
+A new ``PWR_TIMEOUT`` applies at once, also to a wait in progress, which ends at
+the next edge if it has already lasted that long.
 
 A write of ``BIST_CTRL`` with ``START`` = 1 starts the selected engines and clears
 ``DONE`` and the fail bits. It is refused outside FREE, when no engine is selected,
@@ -554,6 +559,8 @@ top never drives.
      - ignored, so the run ends as it would and ``bist_done`` rises
    * - ``bist_start`` with the engine idle
      - a new run, with ``bist_done`` cleared at its start
+   * - Slice reset asserted before the edge after a window write's answer
+     - the write may be lost, because it reaches the memory at that edge
 
 A window memory is read only for a vector and for a bus read of a window entry.
 A bus write does not read it, so the memory's output and the word registered
@@ -574,7 +581,8 @@ Test mode
 Scan chain ``2s`` and ``2s+1`` belong to slice ``s``, chains 8 and 9 to the top's
 ``clk`` registers and chain 10 to its ``ctl_clk`` registers.
 
-While ``test_mode`` is 1 the top opens every clock gate, bypasses its reset
+While ``test_mode`` is 1 the block serves scan alone, and its function is not
+defined. The top opens every clock gate, bypasses its reset
 synchronizers, holds every isolation clamp open and ``pwr_req`` at 1, and drives
 every slice reset from ``rst_n`` alone. The slice resets, the clamps and
 ``pwr_req`` follow ``test_mode`` through gates, so they change as it rises,
@@ -605,7 +613,7 @@ when you release ``rst_n`` when it was 0 at the entry.
 Whenever you enter test mode with a slice in reset (``rst_n`` at 0, or the power
 state OFF), you must have ``VDD_SW`` on and then hold ``rst_n`` at 0 for at least
 four rising edges of ``clk`` after ``test_mode`` has risen, before you release
-``rst_n`` or give a vector. With ``rst_n`` at 1 at the entry, you drive it to 0
+``rst_n``. With ``rst_n`` at 1 at the entry, you drive it to 0
 after the entry. Note that ``rst_n`` also resets the core, so its registers and
 the power state return to their reset values. A slice reset that begins while
 ``test_mode`` is 1 comes from ``rst_n`` alone and must meet the four-edge rule of

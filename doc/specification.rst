@@ -350,7 +350,7 @@ after the sequencer decides it.
    * - DOWN
      - power-off sequence running
 
-A write of ``POWER.ON`` is accepted only in FREE and in the states OFF and ON. The
+A write that changes ``POWER.ON`` is accepted only in FREE and in the states OFF and ON. The
 power-off sequence, from ON:
 
 1. isolation on,
@@ -375,7 +375,8 @@ which the wait began. The wait for 16 good samples begins at the edge that raise
 synchronizer cycles and the 16 samples. A time-out sets
 ``ERROR.UP_TIMEOUT`` or ``ERROR.DOWN_TIMEOUT``, leaves isolation on, drops
 ``pwr_req`` and ends in OFF. A shorter glitch on ``pwr_good`` during step 3
-restarts the count of 16.
+restarts the count of 16. The 16th good sample wins over a time-out on the same
+edge.
 
 If synchronized ``pwr_good`` falls while the state is ON, or during the power-on
 sequence after its 16 good samples, isolation turns on at the next edge and
@@ -387,7 +388,7 @@ A later power-on starts again from step 1.
 A slice counts as ON for register accesses, ``CTRL.RUN`` and a BIST start only in
 the power state ON with synchronized ``pwr_good`` still 1.
 
-The vectors in flight are dropped from the edge at which the loss is seen. A vector
+The vectors in flight are dropped from the edge at which isolation turns on. A vector
 whose ``ps_fail`` was launched before that edge still completes its histogram
 write, so the histograms count exactly the fails shown at ``ps_fail``.
 
@@ -400,13 +401,20 @@ layer jumpers, or with diode cells placed in the top on ``VDD``.
 Resets
 ------
 
-``rst_n`` (core) and ``ctl_rst_n`` (control) assert asynchronously and are released
-through two-stage reset synchronizers. Registers whose outputs cross between the two
-clocks, and the registers that feed them, are reset synchronously from a copy of
-their own domain's reset whose assertion is synchronized too. Their reset is then a
-timed data input, and a reset of one side changes what the other side captures
-only on timed edges. ``rst_n`` must be held low for at least four ``clk`` cycles
-with the clock running, and ``ctl_rst_n`` for four ``ctl_clk`` cycles.
+``rst_n`` (core) and ``ctl_rst_n`` (control) can fall at any time and are released
+through two-stage reset synchronizers. The isolation registers take ``rst_n`` at
+once, and ``ctl_rst_n`` gates the control port's response flags at once. Every
+other register takes the copy of its domain's reset whose assertion passes the
+synchronizer too, so that a reset changes it only after a clock edge, on a timed
+path. The core's registers are cleared after the second ``clk`` edge after ``rst_n``
+falls, and the control port's after the second ``ctl_clk`` edge after ``ctl_rst_n``
+falls. A fall within an edge's setup or hold window can be taken at that edge or
+at the next. Some registers use that copy as a synchronous reset and take it one
+edge later: those whose outputs cross between the two clocks and those that feed
+them, the power sequencer's, and the histogram memories' enables. A reset therefore changes what the other side captures, and what a memory
+samples at its control pins, only on timed edges. ``rst_n`` must be held low for
+at least four ``clk`` cycles with the clock running, and ``ctl_rst_n`` for four
+``ctl_clk`` cycles.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -414,19 +422,26 @@ with the clock running, and ``ctl_rst_n`` for four ``ctl_clk`` cycles.
    * - Reset
      - Effect
    * - ``rst_n``
-     - Isolation engages at once (its registers reset to clamp on). The slices are
-       held in reset and their clocks stop. The power state is OFF, and
-       ``pwr_req`` drops at a later clock edge, after isolation. Ownership is FREE,
-       every register of the core takes its reset value, and vectors are dropped.
-       Histogram words keep their contents, except the word of a vector in flight,
-       which can miss its last update. The control side completes any transfer it
-       has accepted with SLVERR, then holds its ready signals low until the core is
-       out of reset.
+     - Isolation engages at once (its registers reset to clamp on), so every
+       slice output takes its clamp value at once. ``ps_fail`` is launched once
+       more at the first ``clk`` edge after the fall, with the fails of the vector
+       whose S+3 is that edge, which the histograms count, and is 0 from the second
+       edge. The slices are held in reset and their clocks stop. The power state
+       is OFF, and ``pwr_req`` drops at a later clock edge, after isolation.
+       Ownership is FREE, every register of the core takes its reset value, and
+       later vectors are dropped. Histogram words keep their contents, except the
+       word of a vector in flight, each of whose counts reads either its value
+       before the vector or its value after it. The control side completes with
+       SLVERR every transfer that the core has not answered before the reset
+       reaches it, takes none after the fifth ``clk`` edge of the reset, and holds
+       its ready signals low until the core is out of reset.
    * - ``ctl_rst_n``
      - The transfer in flight on the control port is abandoned with no response,
-       and the ready signals stay low during the reset. The core's registers are
-       kept. A write whose request had reached the core before the reset takes
-       effect, and one that had not is dropped.
+       because ``axi_bvalid`` and ``axi_rvalid`` drop at once. The ready signals
+       can still be 1 at the first two ``ctl_clk`` edges of the reset, and a
+       transfer taken there is abandoned the same way. The core's registers are
+       kept. Such a write takes effect if its request reached the core before the
+       control side took the reset, and is dropped otherwise.
    * - Slice reset
      - Driven by the power sequencer (or by ``rst_n`` in test mode). Clears all
        slice state: the loop, drift and slice registers take their reset values.
@@ -434,7 +449,8 @@ with the clock running, and ``ctl_rst_n`` for four ``ctl_clk`` cycles.
        ``VDD_SW`` is off.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI ready
-signals stay low during either reset and for the two synchronizer cycles after its
+signals stay low from the third ``ctl_clk`` edge of a control reset and after the
+fifth ``clk`` edge of a core reset, until two synchronizer cycles after the reset's
 release. Vectors are dropped while the core or the slices are in reset.
 
 Test
@@ -843,8 +859,8 @@ from three random starts and from all ones.
      - the power sequencer: good samples, losses, time-outs, a stale
        ``pwr_good`` and test mode
    * - ``test=resets``
-     - each reset alone in mid-traffic, and a core reset with the card slow to
-       drop ``pwr_good``
+     - each reset alone in mid-traffic, each reset falling while a ready signal
+       is 1, and a core reset with the card slow to drop ``pwr_good``
 
 Memory faults
 ~~~~~~~~~~~~~
