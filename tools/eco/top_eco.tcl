@@ -8,6 +8,7 @@ set nanoseconds 1e9
 # Setup misses are fixed here. Hold misses would need delay cells, which this stage does not add, so
 # it stops on them rather than leave them.
 set endpoints [dict create]
+set endpoints_of_mode [dict create]
 set watched [dict create]
 foreach file $::env(ECO_ENDPOINT_FILES) {
   set stream [open $file]
@@ -18,6 +19,7 @@ foreach file $::env(ECO_ENDPOINT_FILES) {
     lassign [split $line "\t"] check mode corner endpoint slack start instances
     switch $check {
       setup {
+        dict lappend endpoints_of_mode $mode $endpoint
         if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint slack]} {
           dict set endpoints $endpoint [dict create slack $slack mode $mode corner $corner start $start \
             instances [split $instances ,]]
@@ -48,7 +50,22 @@ dict for {endpoint entry} $endpoints {
 }
 
 # Time the routed top at the slow corner with the sign-off parasitics of the start
+# The sizing is timed in one mode. Endpoints below the margin in several modes are taken in func when
+# func has every one of them, and the sign-off times the other modes again.
 set modes [lsort -unique [lmap entry [dict values $endpoints] {dict get $entry mode}]]
+if {[llength $modes] > 1 && [dict exists $endpoints_of_mode func]} {
+  set func_endpoints [dict get $endpoints_of_mode func]
+  set others 0
+  dict for {endpoint entry} $endpoints {
+    if {$endpoint ni $func_endpoints} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    puts "top_eco: every endpoint below the margin in [join $modes {, }] is below it in func, which times the sizing"
+    set modes func
+  }
+}
 if {[llength $modes] > 1} {
   error "top_eco: endpoints below the margin in several modes ($modes); fix one mode a run"
 }
