@@ -40,11 +40,12 @@ check-sync-resets: $(TOP_BUILD)/synth/swc_top.v
 # No memory control pin, crossing register or register feeding one is reached from a register that a reset
 # clears between clock edges, unless a register on a synchronized reset stands between them
 RESET_PATHS_NETLIST ?= $(TOP_BUILD)/synth/swc_top.v
-check-reset-paths: $(RESET_PATHS_NETLIST) $(SLICE_BUILD)/synth/swc_slice.v
+RESET_PATHS_BLOCK ?= $(SLICE_BUILD)/synth/swc_slice.v
+check-reset-paths: $(RESET_PATHS_NETLIST) $(RESET_PATHS_BLOCK)
 	python3 -B scripts/check_reset_paths.py --netlist $(RESET_PATHS_NETLIST) \
 		--liberty $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		--liberty $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-		--block $(SLICE_BUILD)/synth/swc_slice.v --block-reset swc_slice:rst_n --reset rst_n --reset ctl_rst_n \
+		--block $(RESET_PATHS_BLOCK) --block-reset swc_slice:rst_n --reset rst_n --reset ctl_rst_n \
 		--synchronized 'u_core_reset_sync.sync2*' --synchronized 'u_control_reset_sync.sync2*' \
 		--constant test_mode=0 --constant scan_en=0
 
@@ -240,7 +241,7 @@ CHECK_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR)
 
 include tools/checks/checks.mk
 
-.PHONY: checks check-scan check-reset-x check-isolation-x check-flat-timing check-skew
+.PHONY: checks check-scan check-reset-x check-isolation-x check-flat-timing check-skew check-reset-paths-final
 
 # Shift a pattern through every chain, with pwr_req, the slice resets and the clamps held
 check-scan: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
@@ -323,7 +324,12 @@ clock-arrivals: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) $(foreach corner,$(C
 		--clocks "$(CHECK_CLOCKS)" > $(CLOCK_ARRIVAL_DIR)/summary.txt; status=$$?; cat $(CLOCK_ARRIVAL_DIR)/summary.txt; exit $$status
 
 # Every project check; each runs, and the target fails if any failed
-PROJECT_CHECKS := check-scan check-reset-x check-isolation-x check-flat-timing check-skew
+# The reset path check again on the final netlists, with scan, buffers and clock trees in them
+check-reset-paths-final: $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-reset-paths RESET_PATHS_NETLIST=$(CHECK_TOP_NETLIST) \
+		RESET_PATHS_BLOCK=$(CHECK_SLICE_NETLIST)
+
+PROJECT_CHECKS := check-scan check-reset-x check-isolation-x check-flat-timing check-skew check-reset-paths-final
 checks:
 	@status=0; \
 	for check in $(PROJECT_CHECKS); do \
