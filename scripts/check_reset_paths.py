@@ -99,6 +99,10 @@ class Checker:
             return "async"
         if base in ("CLK", "GATE", "GATE_N"):
             return "clock"
+        if "SCE" in instance.pins and base in ("D", "SCD", "SCE"):
+            scan = self.constants.get(self.level.net(instance.pins["SCE"][0]))
+            if base == "SCE" and scan is not None or base == "SCD" and scan == 0 or base == "D" and scan == 1:
+                return "idle"
         return "data"
 
     def outputs(self, instance):
@@ -342,7 +346,7 @@ class Checker:
                     role = self.pin_role(instance, pin)
                     kind = self.kind(instance)
                     what = None
-                    if role == "clock":
+                    if role in ("clock", "idle"):
                         continue
                     if kind == "memory":
                         if not re.search(r"DIN|BM", pin):
