@@ -64,7 +64,9 @@ module swc_mbist #(
     assign next_address = direction_turns ? address : address + {{7{descending}}, 1'b1};
 
     // Sequence the operations
-    always @(posedge clk or negedge rst_n) begin
+    // Every register here takes the reset through its data input, so that a
+    // reset turns the memories' test port off at a clock edge.
+    always @(posedge clk) begin
         if (!rst_n) begin
             state <= IDLE;
             element <= 3'd0;
@@ -131,7 +133,7 @@ module swc_mbist #(
     reg expected_s1;
     reg expected_s2;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             check_s1 <= 1'b0;
             check_s2 <= 1'b0;
@@ -157,7 +159,7 @@ module swc_mbist #(
     assign mismatch = |(dout_q ^ {(MEMORIES*DATA_WIDTH){expected_s2}});
 
     // Hold the result until the next start
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             done_q <= 1'b0;
             fail_q <= 1'b0;
