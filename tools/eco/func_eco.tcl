@@ -546,17 +546,39 @@ dict for {port wanted} $signal_ports {
     # Every copy of this sense drives its fanout limit: take the nearest copy of the other sense that
     # has room, through a spare inverter beside its pin
     lassign [nearest_pin [dict get $port_nets $port] $point [expr {!$wanted}] 1] other pin_point distance
-    if {$distance eq ""} {
+    if {$distance ne ""} {
+      set inverter [take_spare sg13g2_inv_1 $pin_point 1]
+      set copy [odb::dbNet_create $block "eco_rev2_[string map {[ _ ] {}} $port]_inverted"]
+      $inverter setDoNotTouch 0
+      reconnect [pin_of $inverter A] $other
+      reconnect [pin_of $inverter Y] $copy
+      $inverter setDoNotTouch 1
+      lappend used [list [$inverter getName] sg13g2_inv_1 "inverter of $port" {*}[center $inverter]]
+      set pin_point [center $inverter]
+      set distance [point_distance $pin_point $point]
+    }
+  }
+  if {$distance eq ""} {
+    # Every copy of either sense drives its fanout limit: on the nearest copy of this sense, move the
+    # load nearest the gates behind a spare repeater beside it, and take the repeater's output as well
+    lassign [nearest_pin [dict get $port_nets $port] $point $wanted 0] full pin_point distance
+    set moved ""
+    foreach iterm [$full getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load_distance [point_distance [center [$iterm getInst]] $point]
+      if {$moved eq "" || $load_distance < $moved_distance} {
+        set moved $iterm
+        set moved_distance $load_distance
+      }
+    }
+    if {$moved eq "" || [llength $readers] > 7} {
       error "func_eco: no copy of $port of either sense has room for another load"
     }
-    set inverter [take_spare sg13g2_inv_1 $pin_point 1]
-    set copy [odb::dbNet_create $block "eco_rev2_[string map {[ _ ] {}} $port]_inverted"]
-    $inverter setDoNotTouch 0
-    reconnect [pin_of $inverter A] $other
-    reconnect [pin_of $inverter Y] $copy
-    $inverter setDoNotTouch 1
-    lappend used [list [$inverter getName] sg13g2_inv_1 "inverter of $port" {*}[center $inverter]]
-    set pin_point [center $inverter]
+    set pin_point [center [$moved getInst]]
+    set copy [repeat $full $pin_point "eco_rev2_[string map {[ _ ] {}} $port]_split" "split of $port"]
+    reconnect $moved $copy
     set distance [point_distance $pin_point $point]
   }
   if {$distance <= $::env(ECO_BUFFER_UM) * $micron} {
