@@ -47,15 +47,17 @@ foreach kind {2P 1P} {
 }
 
 
-# Reset assertion into the memories
+# Reset assertion into the memories' controls
 # The timer leaves the registers' clear and set arcs out unless told, so the paths on which a reset turns
-# a register off and reaches a memory's inputs are timed here with those arcs, whatever launches the reset.
+# a register off and reaches a memory's enable, address or mode inputs are timed here with those arcs,
+# whatever launches the reset. Data and bit masks are left out: a memory takes them only with an enable,
+# which the reset turns off.
 set sta_preset_clear_arcs_enabled 1
 set clear_pins [get_pins -hierarchical -filter "lib_pin_name == RESET_B || lib_pin_name == SET_B"]
 set memory_pins {}
 foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
-    if {![string match *CLK [get_property $pin lib_pin_name]]} {
+    if {![regexp {CLK$|DIN|BM} [get_property $pin lib_pin_name]]} {
       lappend memory_pins $pin
     }
   }
