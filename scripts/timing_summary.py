@@ -99,7 +99,7 @@ def main():
         print(f"{mode:<12}{corner:<8}{SRAM_KINDS[kind]:<11}{timed:>7}{hold:>10.3f}{setup:>11.3f}  {worst}")
         if hold < 0:
             problems.append(f"{mode} {corner}: hold slack {hold:.3f} ns at the {SRAM_KINDS[kind]} SRAM input {worst}")
-    print("Reset assertion into the memories, through the registers' clear arcs, worst slack")
+    print("Reset assertion into the memories' controls, through the registers' clear arcs, worst slack")
     print(f"{'mode':<12}{'corner':<8}{'setup WNS':>11}{'hold WNS':>10}  worst setup at")
     for mode, corner, slacks, ends in reset_rows:
         if not slacks:
