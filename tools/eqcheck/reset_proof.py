@@ -57,9 +57,11 @@ module reset_check;
 """
 
 HARNESS_TAIL = """\
-    // No memory access in either design while the reset is held
+    // No memory access in either design while the reset is held, from its first rising edge on
+    // The memory test engine takes the reset at a clock edge, so an access that it had set up before the
+    // reset can still be made at that edge.
     always @(*) begin
-        if (!rst_n) begin
+        if (!rst_n && edges != 8'd0) begin
 {memory_asserts}
         end
     end
