@@ -33,7 +33,9 @@ module swc_slice_window (
     reg [15:0] data_q;
     reg [3:0]  lane_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    // The memory controls take the reset through their data input, so that a
+    // reset turns an access off at a clock edge.
+    always @(posedge clk) begin
         if (!rst_n) begin
             enable_q <= 2'b00;
             write_q <= 1'b0;
