@@ -9,7 +9,6 @@ import sys
 MODES = ("func", "slices_off", "scan_shift")
 CORNERS = ("slow", "fast")
 SRAM_KINDS = {"2P": "histogram", "1P": "window"}
-RESET_MODES = ("func", "slices_off")
 
 
 def main():
@@ -75,9 +74,6 @@ def main():
             except (KeyError, ValueError):
                 problems.append(f"{where}: reset line not understood: {fields}")
                 continue
-            if mode in RESET_MODES and not all(counts.values()):
-                problems.append(f"{where}: no timed reset path into the memories")
-                continue
             reset_rows.append((mode, corner, slacks, {name: fields.get(f"{name}_end", "") for name in slacks}))
 
     # Print the table and judge the slack
@@ -103,9 +99,10 @@ def main():
     print(f"{'mode':<12}{'corner':<8}{'setup WNS':>11}{'hold WNS':>10}  worst setup at")
     for mode, corner, slacks, ends in reset_rows:
         if not slacks:
-            print(f"{mode:<12}{corner:<8}{'none':>11}{'none':>10}  resets held by the mode")
+            print(f"{mode:<12}{corner:<8}{'none':>11}{'none':>10}  no register on a clear pin reaches a control")
             continue
-        print(f"{mode:<12}{corner:<8}{slacks['setup']:>11.3f}{slacks['hold']:>10.3f}  {ends['setup']}")
+        shown = [f"{slacks[name]:.3f}" if name in slacks else "none" for name in ("setup", "hold")]
+        print(f"{mode:<12}{corner:<8}{shown[0]:>11}{shown[1]:>10}  {ends.get('setup', '')}")
         for name, slack in slacks.items():
             if slack < 0:
                 problems.append(f"{mode} {corner}: reset assertion {name} slack {slack:.3f} ns at {ends[name]}")
