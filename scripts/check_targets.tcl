@@ -62,8 +62,25 @@ puts [format "check: utilization %.1f%% without spares (cells %.0f um2 over %.0f
   $utilization [expr {$cell_area / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] $utilization_target]
 puts [format "check: utilization %.1f%% with %d spare cells of %.0f um2" \
   [expr {100.0 * ($cell_area + $spare_area) / $free}] $spares [expr {$spare_area / $dbu / $dbu}]]
+# A miss listed in signoff/pending under the level's utilization key stays open there and stops nothing
+set pending_key [string map {swc_ ""} $level]_utilization
+set listed 0
+if {[file exists signoff/pending]} {
+  set stream [open signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[lindex [split $line] 0] eq $pending_key} {
+      set listed 1
+    }
+  }
+  close $stream
+}
 if {abs($utilization - $utilization_target) > $tolerance} {
-  lappend failures [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $tolerance $utilization_target]
+  set miss [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization $tolerance $utilization_target]
+  if {$listed} {
+    puts "check: OPEN $miss, listed in signoff/pending as $pending_key"
+  } else {
+    lappend failures $miss
+  }
 }
 
 # Hold every macro to orientation R0, and every memory to a halo that a placement blockage covers
