@@ -268,6 +268,27 @@ dict for {port entry} $connections {
       if {$driver eq ""} {
         error "func_eco: nothing drives the data pin of $register"
       }
+      # Look through the buffers and inverter pairs that the repair put between the gate and the register
+      set inversions 0
+      while {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+        set buffer $driver
+        set driver ""
+        foreach iterm [[net_of $buffer A] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+          }
+        }
+        if {$driver eq ""} {
+          error "func_eco: nothing drives [$buffer getName] before $register"
+        }
+        if {$kind eq "inv"} {
+          incr inversions
+        }
+        puts "func_eco: [$buffer getName] stands between the gate and $register"
+      }
+      if {$inversions % 2} {
+        error "func_eco: an odd number of inverters stands between the gate and $register"
+      }
       puts "func_eco: $port is pin $pin of [$driver getName] ([[$driver getMaster] getName]), which drives $register"
       dict set port_nets $port [net_of $driver $pin]
       dict set anchors $port [center $flop]
