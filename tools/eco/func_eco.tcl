@@ -208,6 +208,8 @@ proc take_spare {master point {anywhere 0}} {
 set port_nets [dict create]
 set moved_flops [dict create]
 set signal_ports [dict create]
+set gate_ports [dict create]
+set data_chains [dict create]
 set driven_pins [dict create]
 set anchors [dict create]
 set flop_register ""
@@ -270,8 +272,10 @@ dict for {port entry} $connections {
       }
       # Look through the buffers and inverter pairs that the repair put between the gate and the register
       set inversions 0
+      set chain_input ""
       while {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
         set buffer $driver
+        set chain_input [pin_of $buffer A]
         set driver ""
         foreach iterm [[net_of $buffer A] getITerms] {
           if {[$iterm isOutputSignal]} {
@@ -291,7 +295,14 @@ dict for {port entry} $connections {
       }
       puts "func_eco: $port is pin $pin of [$driver getName] ([[$driver getMaster] getName]), which drives $register"
       dict set port_nets $port [net_of $driver $pin]
-      dict set anchors $port [center $flop]
+      dict set gate_ports $port 0
+      # Behind such a chain the patch stands beside the gate and drives the chain, which carries its data on
+      if {$chain_input ne ""} {
+        dict set data_chains $register $chain_input
+        dict set anchors $port [center $driver]
+      } else {
+        dict set anchors $port [center $flop]
+      }
     }
     old_d {
       set flop [register_flop $object]
@@ -300,8 +311,14 @@ dict for {port entry} $connections {
     }
     new_d {
       set flop [register_flop $object]
-      dict set driven_pins $port [pin_of $flop D]
-      dict set anchors $port [center $flop]
+      if {[dict exists $data_chains $object]} {
+        set chain_input [dict get $data_chains $object]
+        dict set driven_pins $port $chain_input
+        dict set anchors $port [center [$chain_input getInst]]
+      } else {
+        dict set driven_pins $port [pin_of $flop D]
+        dict set anchors $port [center $flop]
+      }
     }
     move_flop {
       # The register moves to a spare flop beside the gate that drives its new data
@@ -542,9 +559,10 @@ proc point_distance {a b} {
 
 # Fetch each signal that the patch reads from its nearest pin, through spare buffers from beside that
 # pin where the patch's gates stand over ECO_BUFFER_UM away, so that no base driver takes a long new wire
+# The inputs of a gate that the repair's buffers keep far from its register are fetched the same way.
 set used {}
 set fetched [dict create]
-dict for {port wanted} $signal_ports {
+dict for {port wanted} [dict merge $signal_ports $gate_ports] {
   set readers {}
   foreach entry $patch_cells {
     lassign $entry name master pins
@@ -692,6 +710,10 @@ proc spare_tie_low {point} {
 # sign-off configuration therefore lists the register as retimed for the RTL and netlist comparisons.
 dict for {port old_flop} $moved_flops {
   set register [lindex [dict get $connections $port] 1]
+  if {[dict exists $data_chains $register]} {
+    puts "func_eco: $register stays on [$old_flop getName], since the repair's buffers carry its new data to it"
+    continue
+  }
   set feeder ""
   foreach entry $patch_cells {
     lassign $entry name master pins
