@@ -5,7 +5,8 @@ The plan was reviewed before design work by engineers who had no part in it and
 who were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second review of the plan
 added DR12 to DR15, and a review of the plan's revision after release 1.2 added
-DR16 to DR20. The table gives each finding, the change it led to, and the
+DR16 to DR20. DR21 was found after release 1.4 by tracing which reset each
+register takes and where its output goes. The table gives each finding, the change it led to, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -241,3 +242,29 @@ test or run that covers it. Bench runs are named by their ``+test`` argument.
        takes them by query.
      - The skew check reports all 32 SRAM clock pins against the planned
        offset at both corners, and fails on any fewer (run c6).
+   * - DR21
+     - high
+     - A core reset cleared the histogram update's enable registers between
+       clock edges. With a vector writing set 5 at every edge, ``rst_n`` falling
+       inside port B's setup window at the write's edge drops ``B_MEN`` and
+       ``B_WEN`` there, and set 5's word in all eight macros can take any value.
+       The test engine drove the macros' test ports the same way. The register
+       file's answer registers took the synchronized reset but sampled logic
+       cleared at once, so a read of ``ERROR`` meeting the reset could return
+       OKAY with data the register never held. The control port's ready flags,
+       cleared at once, fed the request registers of the bridge.
+     - Every register except the isolation registers takes the copy of its
+       domain's reset whose assertion is synchronized; the memory enables and
+       the test engine take it through their data inputs, and the control
+       port's response flags leave through a gate on the reset that asserts at
+       once (specification, section Resets). The bridge's held request keeps
+       its fields through a control reset, so a transfer taken at the reset's
+       first ``ctl_clk`` edge runs with its own data.
+     - ``make check-reset-paths`` in CI on the synthesized top and in ``make
+       checks`` on the final netlists: it failed on release 1.4's RTL (336
+       memory control pins and 88 register inputs reached, run rp1) and passes
+       now (rp2, c8). The flat timing check times the reset's assertion into
+       the memories' controls through the clear arcs: -2.49 ns before the test
+       engine's change (fr1), no such path left in run c8. Bench run
+       ``test=resets``: each reset falling while a ready signal is 1
+       (``runs/core_reset.rst``).

@@ -76,7 +76,7 @@ one edit updates both when the outline changes.
      - 397.44
 
 The block's static IR drop was computed with ideal supplies at these taps. It
-came to 0.25% on ``VDD``, 0.31% on ``VSS`` and 0.15% on ``VDD_SW`` (run r7)
+came to 0.26% on ``VDD``, 0.28% on ``VSS`` and 0.16% on ``VDD_SW`` (run r8)
 against the 0.8% that the block may take, so any drop in your grid up to these
 points comes on top of it.
 
@@ -297,7 +297,7 @@ with the top's. The port budgets count from the mean over the top's own
 registers, which is what the block's sign-off sees. No memory is on ``ctl_clk``,
 and every ``ctl_clk`` register is in the top.
 
-.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca3)
+.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca4)
    :header-rows: 1
 
    * - Clock
@@ -307,33 +307,33 @@ and every ``ctl_clk`` register is in the top.
      - Fast
    * - ``clk``
      - 9,070 registers, flat
-     - 2.433 / 2.642 / 3.008
-     - 1.560 / 1.702 / 1.945
-     - 1.065 / 1.172 / 1.337
+     - 2.400 / 2.515 / 2.763
+     - 1.529 / 1.613 / 1.769
+     - 1.045 / 1.106 / 1.208
    * - ``clk``
      - 48 memory clock pins, flat
-     - 1.377 / 1.759 / 2.589
-     - 0.919 / 1.156 / 1.673
-     - 0.665 / 0.819 / 1.162
+     - 1.286 / 1.676 / 2.422
+     - 0.863 / 1.104 / 1.565
+     - 0.627 / 0.785 / 1.088
    * - ``clk``
      - 2,202 registers, top alone
-     - 2.614 / 2.901 / 3.008
-     - 1.628 / 1.863 / 1.945
-     - 1.088 / 1.270 / 1.337
+     - 2.580 / 2.694 / 2.763
+     - 1.613 / 1.715 / 1.769
+     - 1.089 / 1.159 / 1.208
    * - ``clk``
      - 32 memory clock pins, top alone
-     - 1.377 / 1.392 / 1.408
-     - 0.919 / 0.929 / 0.940
-     - 0.665 / 0.671 / 0.680
+     - 1.286 / 1.319 / 1.358
+     - 0.863 / 0.887 / 0.917
+     - 0.627 / 0.644 / 0.665
    * - ``ctl_clk``
      - 154 registers
-     - 2.638 / 2.671 / 2.761
-     - 1.671 / 1.685 / 1.727
-     - 1.141 / 1.150 / 1.169
+     - 2.558 / 2.568 / 2.577
+     - 1.587 / 1.593 / 1.599
+     - 1.072 / 1.076 / 1.082
 
 The histogram SRAMs' clock pins, all four of each macro, take a tree of their own
-that leads the registers that launch into them by 0.51 to 0.67 ns at the fast
-corner and 1.40 to 1.65 ns at the slow one (run c7, against 0.42 ns planned at
+that leads the registers that launch into them by 0.50 to 0.53 ns at the fast
+corner and 1.36 to 1.42 ns at the slow one (run c8, against 0.42 ns planned at
 the fast corner; specification, section *Clocking and port budgets*), so they
 arrive well ahead of the top's registers. The window SRAMs'
 pins in the slices arrive with the slices' registers.
@@ -592,16 +592,11 @@ alone, with spare cells that the layout already held. Against revision 1:
   the outline, ports, pins and pin order are unchanged. The abstract LEF is
   therefore the same in everything that placement reads.
 - 47 spare cells of the top were wired in: 40 gates of the change, the
-  ``BIST_FAIL`` flop, a spare flop that takes over read-data bit 0, and five
-  inverters and buffers that carry signals to the change. One gate and one flop
-  of revision 1 were left without a load, their inputs tied low.
-- Every instance keeps its name. Read-data bit 0 is therefore held by the spare
-  flop ``spare_regfile_stack1_flop``, while the flop named
-  ``u_regfile.response_rdata[0]$_DFF_P_`` is revision 1's, left without a load.
-  You must use the spare's name wherever your flow finds that register by its
-  instance, for example in a test pattern or a timing exception. Its output net
-  keeps the name ``u_regfile.response_rdata[0]``.
-- The ECO connected 101 nets. Its detailed routing changed the wiring of 257
+  ``BIST_FAIL`` flop, and six inverters and buffers that carry signals to the
+  change. One NAND gate of revision 1 was left without a load, its inputs tied
+  low.
+- Every instance keeps its name, and every register stays on its own flop.
+- The ECO connected 97 nets. Its detailed routing changed the wiring of 131
   nets, on Metal1 to TopMetal1 with vias Via1 to Via4 and TopVia1, so the masks
   of those layers differ. The layers below Metal1 are revision 1's.
 - The slices are not changed.
@@ -613,6 +608,11 @@ for its timing, but not for its floorplan.
 Open items
 ----------
 
+- Revision 2 misses setup at read-data bit 0 (``u_regfile.response_rdata[0]``)
+  by 0.134 ns at the slow corner in ``func`` and ``slices_off``. The spare gate
+  that forms its new data stands beside the gate it replaces, 1.25 mm from the
+  register, and is slower than that gate. The path runs from the register
+  file's logic to the register, inside the block.
 - Utilization of the top's own area is below the specification's 52%, because
   the north band holds 20 rows: bands of 10 to 18 rows overflowed in global
   routing under the inner histogram SRAMs, and three attempts to lower it did

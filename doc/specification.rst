@@ -403,18 +403,19 @@ Resets
 
 ``rst_n`` (core) and ``ctl_rst_n`` (control) can fall at any time and are released
 through two-stage reset synchronizers. The isolation registers take ``rst_n`` at
-once, and ``ctl_rst_n`` gates the control port's response flags at once. Every
-other register takes the copy of its domain's reset whose assertion passes the
+once, and ``ctl_rst_n`` gates the control port's response flags at once. Every other
+register takes the copy of its domain's reset whose assertion passes the
 synchronizer too, so that a reset changes it only after a clock edge, on a timed
 path. The core's registers are cleared after the second ``clk`` edge after ``rst_n``
 falls, and the control port's after the second ``ctl_clk`` edge after ``ctl_rst_n``
-falls. A fall within an edge's setup or hold window can be taken at that edge or
-at the next. Some registers use that copy as a synchronous reset and take it one
-edge later: those whose outputs cross between the two clocks and those that feed
-them, the power sequencer's, and the histogram memories' enables. A reset therefore changes what the other side captures, and what a memory
-samples at its control pins, only on timed edges. ``rst_n`` must be held low for
-at least four ``clk`` cycles with the clock running, and ``ctl_rst_n`` for four
-``ctl_clk`` cycles.
+falls. A fall within an edge's setup or hold window can be taken at that edge or at
+the next. Some registers use that copy as a synchronous reset and take it one edge
+later: those whose outputs cross between the two clocks and those that feed them,
+the power sequencer's, the histogram memories' enables and the memory test engine's.
+A reset therefore changes what the other side captures, and what a memory samples at
+its control pins, only on timed edges. ``rst_n`` must be held low for at least four
+``clk`` cycles with the clock running, and ``ctl_rst_n`` for four ``ctl_clk``
+cycles.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -445,7 +446,11 @@ at least four ``clk`` cycles with the clock running, and ``ctl_rst_n`` for four
    * - Slice reset
      - Driven by the power sequencer (or by ``rst_n`` in test mode). Clears all
        slice state: the loop, drift and slice registers take their reset values.
-       The window memories are not cleared, but their contents are lost whenever
+       The window memories' enables and the memory test engine take it at a
+       clock edge, so after a core reset, which stops the slice clocks at the
+       edge that asserts the slice resets, they keep their state until the
+       power-on sequence resets the slice with its clock running. The window
+       memories are not cleared, but their contents are lost whenever
        ``VDD_SW`` is off.
 
 No port accepts a transfer while the logic behind it is in reset. The AXI ready
@@ -718,9 +723,10 @@ branches that launch and capture do not share.
 
 The tap is chosen on the placed top's estimated wires, on which the demand read
 0.16 to 0.27 ns, so the repair finds the SRAM inputs at least 0.15 ns clear there.
-Routing has added 0.05 to 0.20 ns to the offset, which read 0.51 to 0.67 ns on
-the routed top of release 1.4. The tree scales by about 2.6 from the fast corner
-to the slow one, so the offset is about 1.4 to 1.7 ns there. Setup of the
+Routing has added up to 0.20 ns to the offset, which read 0.51 to 0.67 ns on
+the routed top of release 1.4 and 0.50 to 0.53 ns on that of release 1.5. The
+tree scales by about 2.6 from the fast corner to the slow one, so the offset is
+about 1.4 to 1.7 ns there. Setup of the
 register-to-SRAM paths loses the offset, and the read-data registers gain it.
 
 The south strip's registers hang on their own subtree, whose trunk tap is chosen
