@@ -39,8 +39,12 @@ synchronizer, found as the one multiplexer that the synchronizer's output enters
 A signal that the patch reads is taken from its copy (through buffers and
 pairs of inverters) nearest the gates that read it, within the library's fanout
 limit of 8. A copy with no room is read through a spare inverter from a copy of
-the other sense, and a signal more than 200 um away is fetched through spare
-buffers or inverter pairs, one for every 600 um.
+the other sense. When no copy of either sense has room, the load nearest the
+patch on the nearest copy moves behind a spare repeater, and the patch reads the
+repeater's output (release 1.5, ``runs/core_reset.rst``). A signal more than
+200 um away is fetched through spare buffers or inverter pairs, one for every
+600 um. A gate that the patch reads at a register's data input is found behind
+the buffers and inverter pairs that the repair may put before the register.
 
 What failed on the way
 ----------------------

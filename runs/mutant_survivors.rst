@@ -52,6 +52,17 @@ reset instead.
      - 26 of 30
      - 19 of 20
      - 9, 13, 19, 27, 106
+   * - ``swc_top``
+     - mu8, release 1.5 (in run r8), the new reset rules
+     - 26 of 30
+     - 19 of 20
+     - 9, 13, 19, 27, 106; 10 proved equivalent by the check
+   * - ``swc_slice``
+     - mu9, release 1.5 (in run r8s)
+     - 30 of 30
+     - 19 of 20
+     - 101, the same change as 100 before (``u_window.access_read_issued``
+       never reset), numbered anew since the window port's source changed
 
 Runs mu3 and mu4 were made again on the same sources as mu1 and mu2 and killed
 nothing more. The slice bench of mu6 counts as an extra bench, which a release

@@ -229,3 +229,31 @@ q3,swc_top,clone build,,,,,,,,release_1_4.rst,a clone of bd8a511 built both leve
 ci1,ci,ci,,,,,,,,release_1_4.rst,bash .ci/run on a clone of bd8a511 with an empty home: passed in 1097 s beside the sign-off runs
 rr7,swc_top,signoff --release,0.070,0.000,0.129,,0,309655,40.1,release_1_4.rst,the release top with --release: SIGNOFF FAIL on the die area alone (31 passed; record 21 of 21)
 ci2,ci,ci,,,,,,,,release_1_4.rst,bash .ci/run on a clone of 45aa8fb with an empty home: passed in 745 s with no other run on the machine
+rp1,swc_top,check-reset-paths,,,,,,,,core_reset.rst,release 1.4's synthesized top: FAIL; 336 memory control pins and 88 request and response register inputs reached from 524 asynchronously reset registers
+rp2,swc_top,check-reset-paths,,,,,,,,core_reset.rst,the synthesized top of the new RTL: PASS; 12 asynchronously reset registers left (4 synchronizer stages and 8 isolation registers)
+bw18-bw24,swc_top,bench,,,,,,,,core_reset.rst,ps_fail and ready windows at a reset by the new rules; four resets falling while a ready is 1; found a write taken at a control reset's first edge executed with data 0 (bridge's held fields cleared); planted faults listed in the record
+l5,swc_top,eco start,-0.210,,,,,,,core_reset.rst,first top on the new RTL with the synchronized stage left to the placer: recovery -0.093 and synchronous resets -0.142 ns; the timing ECO stopped at its one-mode rule
+l6,swc_top,6_final,0.050,0.000,0.087,0.0,,,,core_reset.rst,reset root placed at the synchronized stages and the bridge's held fields without reset: no sizing needed
+rp3,swc_top,check-reset-paths-final,,,,,,,,core_reset.rst,l6's final netlist: FAIL on 49 scan data inputs that the chains link to the synchronizers; the check now leaves SCD out while SCE is held at 0
+rp4,swc_top,check-reset-paths-final,,,,,,,,core_reset.rst,l6's final netlist with the changed check: PASS; rp1's netlist still fails
+fr1,flat,reset assertion,-2.494,,,,,,,core_reset.rst,l6 with its ECO start's parasitics: reset assertion through clear arcs -2.494 ns into u_hist0_0 B_BIST_WEN and -0.422 ns into a window memory's BIST port; the test engine moved to a synchronous reset
+l7,swc_top,6_final,0.096,0.000,0.051,0.0,,,,core_reset.rst,slice and top with the engine on a synchronous reset; one size by the timing ECO; revision 2 stopped on a full fanout of access_state[1]
+c8a,flat,checks,0.096,0.000,0.051,,,,,core_reset.rst,make checks on l7: reset assertion -0.828 ns into u_slice0 u_winmem1 A_WEN; flat skew 0.453 ns; the window port's enables moved to a synchronous reset
+l8,swc_top,6_final,0.086,0.000,0.069,0.0,,,,core_reset.rst,the release layout (commit d023a2b): no sizing; slice 11974 cells at synthesis
+fr2,flat,reset assertion,,,,,,,,core_reset.rst,l8 with its ECO start's parasitics: no register on a clear pin reaches a memory's control; flat setup +0.086 ns
+x21-x23,swc_top-rev2,eco,-0.134,,,,,,,core_reset.rst,revision 2's bit 0 patch beside the register (-3.99 ns) with fetched inputs (-2.20 ns) and beside its gate driving the repair's chain (-0.134 ns; taken)
+r8s,swc_slice,signoff,0.891,0.000,0.039,,0,228331,52.5,core_reset.rst,the slice whole with --record: SIGNOFF PASS (29 checks); 7.057 mW
+rr8s,swc_slice,signoff --release,0.891,0.000,0.039,,0,228331,52.5,core_reset.rst,the slice with --release: SIGNOFF PASS (30 checks)
+r8,swc_top,signoff,0.084,0.000,0.100,,0,310388,40.2,core_reset.rst,the top whole with --record: SIGNOFF OPEN on the die area alone (30 passed); 47.982 mW; DRC 3934 s
+rr8,swc_top,signoff --release,0.084,0.000,0.100,,0,310388,40.2,core_reset.rst,the top with --release: SIGNOFF FAIL on the die area alone (31 passed; record 21 of 21)
+c8,flat,checks,0.086,0.000,0.068,,,,,core_reset.rst,make checks on r8s and r8: PASS; flat skew 0.381 ns; no reset assertion path into a memory's control; reset paths of the final netlist pass
+c8v,flat,checks,-0.136,-0.165,0.068,,,,,core_reset.rst,make checks-rev2 on r8v: FAIL on flat setup alone (read-data bit 0); flat skew 0.382 ns; the other checks pass
+ca4,flat,clock arrivals,,,,,,,,core_reset.rst,make clock-arrivals on r8s and r8: clk registers 2.400 to 2.763 ns at slow; memories of the top 1.286 to 1.358 ns
+cp2,swc_top,cut proofs,,,,,,,,mutant_survivors.rst,make cut-proofs on the new RTL: 4 proofs equal and 3 bounded runs differ as they must
+ci3,ci,ci,,,,,,,,core_reset.rst,bash .ci/run: FAIL at reset-proofs (memory enable at the reset's first step)
+ci4,ci,ci,,,,,,,,core_reset.rst,bash .ci/run: FAIL at the slice's floorplan check (utilization 50.9% at placement)
+ci5,ci,ci,,,,,,,,core_reset.rst,bash .ci/run on a clone of 1d45dae with an empty home: passed in 601 s beside the sign-off runs
+r8v,swc_top-rev2,signoff,-0.134,-0.165,0.101,,0,,40.2,core_reset.rst,revision 2 on r8's top whole with --record: SIGNOFF FAIL (29 passed); setup -0.134 ns at read-data bit 0 (its pending row written after the run started) and the die area open; cells_moved 0; 131 nets rerouted
+r8vs,swc_top-rev2,signoff --only slack,-0.134,-0.165,0.101,,,,,core_reset.rst,the slack check of revision 2 with the pending row: OPEN
+h8,swc_top-rev2,handoff,,,,,,,,core_reset.rst,make handoff of revision 2: 21 files; 11 checks pass
+ci6,ci,ci,,,,,,,,core_reset.rst,bash .ci/run on a clone of d023a2b with an empty home: passed in 461 s beside the sign-off runs
