@@ -257,3 +257,4 @@ r8v,swc_top-rev2,signoff,-0.134,-0.165,0.101,,0,,40.2,core_reset.rst,revision 2 
 r8vs,swc_top-rev2,signoff --only slack,-0.134,-0.165,0.101,,,,,core_reset.rst,the slack check of revision 2 with the pending row: OPEN
 h8,swc_top-rev2,handoff,,,,,,,,core_reset.rst,make handoff of revision 2: 21 files; 11 checks pass
 ci6,ci,ci,,,,,,,,core_reset.rst,bash .ci/run on a clone of d023a2b with an empty home: passed in 461 s beside the sign-off runs
+ci7,ci,ci,,,,,,,,core_reset.rst,bash .ci/run on a clone of c85098d (documents and records after d023a2b) with an empty home: passed in 448 s
