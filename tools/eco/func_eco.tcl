@@ -163,14 +163,22 @@ proc buffered_copies {net {wanted 0}} {
   return $copies
 }
 
-# Where a net leaves its driver
-proc driver_point {net} {
+# The instance that drives a net, and where it stands
+proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [center [$iterm getInst]]
+      return [$iterm getInst]
     }
   }
   return ""
+}
+
+proc driver_point {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  return [center $driver]
 }
 
 proc center {instance} {
@@ -261,12 +269,7 @@ dict for {port entry} $connections {
       # An input of the gate that drives a register's data pin, named REGISTER/PIN
       regexp {^(.*)/([A-Z0-9]+)$} $object -> register pin
       set flop [register_flop $register]
-      set driver ""
-      foreach iterm [[net_of $flop D] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
+      set driver [net_driver [net_of $flop D]]
       if {$driver eq ""} {
         error "func_eco: nothing drives the data pin of $register"
       }
@@ -276,12 +279,7 @@ dict for {port entry} $connections {
       while {[regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
         set buffer $driver
         set chain_input [pin_of $buffer A]
-        set driver ""
-        foreach iterm [[net_of $buffer A] getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-          }
-        }
+        set driver [net_driver [net_of $buffer A]]
         if {$driver eq ""} {
           error "func_eco: nothing drives [$buffer getName] before $register"
         }
@@ -662,12 +660,7 @@ foreach entry $patch_cells {
 reconnect [pin_of $flop D] [patch_net $flop_data_port]
 set reset_root $flop_reset
 while {1} {
-  set driver ""
-  foreach iterm [$reset_root getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
+  set driver [net_driver $reset_root]
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     break
   }
@@ -777,13 +770,8 @@ dict for {port iterm} $driven_pins {
 # A stage with no free repeater within ECO_BUFFER_UM of its point is left out, since a repeater from
 # elsewhere would lead the wire away from its loads.
 dict for {name net} $patch_nets {
-  set driver ""
+  set driver [net_driver $net]
   set far {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
   if {$driver eq ""} {
     continue
   }
