@@ -277,3 +277,8 @@ On l6 and l7 the slice's sign-off passed too (29 checks each), and the runs
 of the top and revision 2 on l7 were started before the slice's had ended, so
 their LVS check, which needs the slice's verdict first, ended in an error. Those
 runs were stopped when l7 was superseded; their parasitics served run c8a.
+
+After the release's runs the functional ECO's five searches for a net's driver
+became one procedure (commit ``647c1bf``). Revision 2 made again with it (run x24)
+gave the same DEF, GDS and database as the one that r8v signed off, byte for
+byte, and ``make handoff`` passed on it.

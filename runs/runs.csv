@@ -258,3 +258,4 @@ r8vs,swc_top-rev2,signoff --only slack,-0.134,-0.165,0.101,,,,,core_reset.rst,th
 h8,swc_top-rev2,handoff,,,,,,,,core_reset.rst,make handoff of revision 2: 21 files; 11 checks pass
 ci6,ci,ci,,,,,,,,core_reset.rst,bash .ci/run on a clone of d023a2b with an empty home: passed in 461 s beside the sign-off runs
 ci7,ci,ci,,,,,,,,core_reset.rst,bash .ci/run on a clone of c85098d (documents and records after d023a2b) with an empty home: passed in 448 s
+x24,swc_top-rev2,eco,,,,,,,,core_reset.rst,make eco-top with the functional ECO's driver search in one procedure (commit 647c1bf): DEF GDS and database byte-identical to r8v's; make handoff passes
