@@ -511,13 +511,15 @@ from them and from the cell area measured in the layout runs.
      - each pin's samples and code enter and leave the south edge under its own
        column
    * - Core
-     - 1,675.2 by 378.0 um (100 rows)
+     - 1,675.2 by 370.44 um (98 rows)
      - height (routed cell area / 0.54 + SRAM area with halos) / 1,675.2,
-       rounded up to whole rows of 3.78 um; 2.4 um clear of each side edge, so
+       to the nearest whole row of 3.78 um: (225,000 / 0.54 + 204,668) /
+       1,675.2 = 370.9 um, or 98.1 rows, from the routed cell area of the
+       slice as synthesized now; 2.4 um clear of each side edge, so
        that the slice's wells keep their spacing from the wells of top cells
        beside it
    * - Die
-     - 1,680 by 385.56 um
+     - 1,680 by 378.0 um
      - the core, plus one empty row at the south edge and one at the north edge,
        so that no rail, strap or via of the slice lies outside its die and the
        pins on both edges stay open from outside
@@ -549,7 +551,7 @@ from them and from the cell area measured in the layout runs.
      - 3.78 um (1 row)
      - room for the north pins
 
-The top is 4 x 1,680 + 3 x 30.24 + 2 x 10.08 = 6,830.88 um wide and 613.25 um
+The top is 4 x 1,680 + 3 x 30.24 + 2 x 10.08 = 6,830.88 um wide and 605.69 um
 high. The end columns of 10.08 um hold no rows: they keep the side pins of
 ``u_slice0`` and ``u_slice3`` off the die edge. The band height is the one free
 size. Sized from the placed cell area, 10 rows gave the top's own area 49.8%,

@@ -29,7 +29,7 @@ export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp
 # Floorplan
 # The outline is derived in the specification from the routed cell area at 54% utilization.
 export SLICE_WIDTH = 1680.0
-export SLICE_HEIGHT = 385.56
+export SLICE_HEIGHT = 378.00
 # The core keeps one row clear of the north and south edges, so the pins there leave the rails' vias room
 # and no rail, strap or via of the edge rows reaches past the outline, where the top's rows abut it.
 # Five sites at the west and east ends keep the cells' wells, which overhang by 0.24 um, inside the die
