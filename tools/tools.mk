@@ -94,7 +94,7 @@ counts-top: $(SLICE_VIEWS)/swc_slice_slow.lib
 # A new netlist or a changed layout script drops every saved stage, because -o hides the netlist's age
 # from the stock rules. To restart from one stage by hand, run its do- target of the stock flow.
 SLICE_LAYOUT_INPUTS := $(wildcard flow/swc_slice/*) $(filter-out flow/scripts/top_%,$(wildcard flow/scripts/*))
-TOP_LAYOUT_INPUTS := $(wildcard flow/swc_top/* flow/scripts/* tools/hooks/top_*)
+TOP_LAYOUT_INPUTS := $(wildcard flow/swc_top/* flow/scripts/* tools/hooks/top_*) eco/rev2/connections.tsv
 $(SLICE_BUILD)/layout_inputs.sha256: $(SLICE_BUILD)/synth/swc_slice.v FORCE
 	$(call content_stamp,$(ROUTER_VARS_swc_slice),$< constraints/swc_slice.sdc $(SLICE_LAYOUT_INPUTS))
 $(TOP_BUILD)/layout_inputs.sha256: $(TOP_BUILD)/synth/swc_top.v FORCE
@@ -390,6 +390,14 @@ TOP_ECO := $(TOP_BUILD)/eco
 ECO_SETUP_MARGIN := 0.05
 ECO_SETUP_FLOOR := 0.0
 ECO_HOLD_MARGIN := 0.02
+# Paths that revision 2 rewires (its connection list) are sized toward wider margins, since its spare
+# gates cost them time. On the layout of release 1.5 its gate in read-data bit 0 cost that data pin
+# 0.53 ns of sign-off slack (+0.397 ns in the base, -0.134 ns after the ECO), and its load on
+# u_regfile.owner[0] cost a path from that register 0.26 ns (+0.232 to -0.031 ns). The margins add
+# room for the spares' places, which follow each new base.
+ECO_REWIRED := eco/rev2/connections.tsv
+ECO_REWIRED_MARGIN := 0.7
+ECO_READ_MARGIN := 0.4
 ECO_MODES := func slices_off scan_shift
 ECO_SIGNOFF_CORES ?= 4
 ECO_SCRIPTS := tools/eco/eco_endpoints.tcl tools/eco/top_eco.tcl tools/checks/flat_load.tcl tools/checks/write_netlist.tcl \
@@ -406,7 +414,7 @@ ECO_SESSION = PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) CHECK_MODE=$$mod
 	$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl
 
 $(TOP_ECO)/inputs.sha256: FORCE
-	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_HOLD_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb \
+	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_HOLD_MARGIN) $(ECO_REWIRED_MARGIN) $(ECO_READ_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb $(ECO_REWIRED) \
 		$(SLICE_BUILD)/final/swc_slice.def $(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib \
 		$(SLICE_VIEWS)/swc_slice_fast.lib constraints/swc_top.sdc constraints/swc_slice.sdc $(ECO_SCRIPTS))
 
@@ -436,6 +444,7 @@ $(TOP_ECO)/endpoints.stamp: $(TOP_ECO)/start.stamp
 		if [ $$corner = slow ]; then spef=$(SIGNOFF_SLOW_SPEF); else spef=$(SIGNOFF_FAST_SPEF); fi; \
 		for mode in $(ECO_MODES); do \
 			ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+			ECO_REWIRED=$(ECO_REWIRED) ECO_REWIRED_MARGIN=$(ECO_REWIRED_MARGIN) ECO_READ_MARGIN=$(ECO_READ_MARGIN) \
 			ECO_ENDPOINTS=$(TOP_ECO)/endpoints_$${mode}_$$corner.tsv ECO_WATCH=$(TOP_ECO)/watch.txt \
 			CHECK_TOP_NETLIST=$(TOP_ECO)/start.v CHECK_TOP_SPEF=$(TOP_ECO)/signoff_top/$$spef \
 			$(ECO_SESSION) > $(TOP_ECO)/endpoints_$${mode}_$$corner.log 2>&1 || \

@@ -4,7 +4,7 @@ source tools/checks/flat_load.tcl
 
 set nanoseconds 1e9
 set out [open $::env(ECO_ENDPOINTS) w]
-puts $out "# check\tmode\tcorner\tendpoint\tslack_ns\tstartpoint\tinstances"
+puts $out "# check\tmode\tcorner\tendpoint\tslack_ns\tstartpoint\tinstances\tmargin_ns"
 
 # Find the start pin of a path and the top's data-path instances after it
 # Clock tree cells, the slices' own cells and the ports are left out.
@@ -44,23 +44,86 @@ proc write_fanout {out instances} {
   }
 }
 
-# Write the endpoints whose slack lies below the margin, the worst path of each
-proc write_endpoints {out check delay margin} {
-  set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint]
+# Write the worst path of each endpoint given, with the margin that the ECO must reach there
+proc write_ends {out check ends margin} {
   foreach end $ends {
     set path [$end path]
     lassign [path_instances $path] start instances
-    puts $out [format "%s\t%s\t%s\t%s\t%.4f\t%s\t%s" $check $::env(CHECK_MODE) $::env(CHECK_CORNER) \
-      [get_full_name [$end pin]] [expr {[$end slack] * $::nanoseconds}] $start $instances]
+    puts $out [format "%s\t%s\t%s\t%s\t%.4f\t%s\t%s\t%.4f" $check $::env(CHECK_MODE) $::env(CHECK_CORNER) \
+      [get_full_name [$end pin]] [expr {[$end slack] * $::nanoseconds}] $start $instances $margin]
     if {$check eq "setup"} {
       write_fanout $out [split $instances ,]
     }
   }
   return [llength $ends]
 }
+
+# Write the endpoints whose slack lies below the margin
+proc write_endpoints {out check delay margin} {
+  set ends [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  return [write_ends $out $check $ends $margin]
+}
 set setup_count [write_endpoints $out setup max $::env(ECO_SETUP_MARGIN)]
 set hold_count [write_endpoints $out hold min $::env(ECO_HOLD_MARGIN)]
+
+# Registers that revision 2 rewires keep wider setup margins
+# Revision 2 puts spare gates into the data paths of the registers named as old_d, new_d or move_flop
+# in its connection list, and loads the outputs of those named as q with its own gates. Each costs
+# paths time that this base must hold in hand: the data pins of the first kind and the paths that
+# leave the second kind are written with their wider margins where they lie below them and over the
+# common one.
+set rewired [dict create]
+set stream [open $::env(ECO_REWIRED)]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] port kind object
+  if {$kind in {old_d new_d move_flop}} {
+    dict set rewired $object data
+  } elseif {$kind eq "q" && ![dict exists $rewired $object]} {
+    dict set rewired $object read
+  }
+}
+close $stream
+foreach role {data read} {
+  if {[llength [dict keys [dict filter $rewired value $role]]] == 0} {
+    error "eco_endpoints: no register of role $role in $::env(ECO_REWIRED)"
+  }
+}
+
+# Find a register's flip-flop by the name that synthesis gave it
+proc register_flop {register} {
+  set flops {}
+  foreach cell [get_cells *] {
+    if {[string first "$register\$" [get_full_name $cell]] == 0 && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
+      lappend flops $cell
+    }
+  }
+  if {[llength $flops] != 1} {
+    error "eco_endpoints: rewired register $register has [llength $flops] flip-flops"
+  }
+  return $flops
+}
+set rewired_count 0
+dict for {register role} $rewired {
+  set flop [register_flop $register]
+  if {$role eq "data"} {
+    set margin $::env(ECO_REWIRED_MARGIN)
+    set ends [find_timing_paths -path_delay max -to [get_pins -of_objects $flop -filter "lib_pin_name == D"] \
+      -slack_max $margin]
+  } else {
+    set margin $::env(ECO_READ_MARGIN)
+    set ends [find_timing_paths -path_delay max -from [get_pins -of_objects $flop -filter "lib_pin_name == CLK"] \
+      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  }
+  foreach end $ends {
+    if {[$end slack] * $::nanoseconds >= $::env(ECO_SETUP_MARGIN)} {
+      incr rewired_count [write_ends $out setup [list $end] $margin]
+    }
+  }
+}
 
 # Hold slack of the endpoints that the setup fixes will speed up
 set watched 0
@@ -88,6 +151,6 @@ if {[info exists ::env(ECO_WATCH)] && [file exists $::env(ECO_WATCH)]} {
   close $watch
 }
 close $out
-puts [format "ECO_ENDPOINTS mode=%s corner=%s setup_below=%d hold_below=%d watched=%d setup_wns=%.3f hold_wns=%.3f" \
-  $::env(CHECK_MODE) $::env(CHECK_CORNER) $setup_count $hold_count $watched \
+puts [format "ECO_ENDPOINTS mode=%s corner=%s setup_below=%d rewired_below=%d hold_below=%d watched=%d setup_wns=%.3f hold_wns=%.3f" \
+  $::env(CHECK_MODE) $::env(CHECK_CORNER) $setup_count $rewired_count $hold_count $watched \
   [expr {[sta::worst_slack_cmd max] * $nanoseconds}] [expr {[sta::worst_slack_cmd min] * $nanoseconds}]]

@@ -16,13 +16,34 @@ foreach file $::env(ECO_ENDPOINT_FILES) {
     if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    lassign [split $line "\t"] check mode corner endpoint slack start instances
+    lassign [split $line "\t"] check mode corner endpoint slack start instances target
     switch $check {
       setup {
+        # Each endpoint is sized toward the margin written with it: the common one, or the wider one of
+        # a register that revision 2 rewires
+        if {$target eq ""} {
+          error "top_eco: no margin in $file: $line"
+        }
         dict lappend endpoints_of_mode $mode $endpoint
+        if {[dict exists $endpoints $endpoint]} {
+          set target [expr {max($target, [dict get $endpoints $endpoint target])}]
+        }
+        # An endpoint written for several paths (from each register whose output revision 2 loads) is
+        # sized on the cells of all of them, and judged by its worst.
+        set cells [split $instances ,]
+        if {[dict exists $endpoints $endpoint]} {
+          foreach name [dict get $endpoints $endpoint instances] {
+            if {$name ni $cells} {
+              lappend cells $name
+            }
+          }
+        }
         if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint slack]} {
           dict set endpoints $endpoint [dict create slack $slack mode $mode corner $corner start $start \
-            instances [split $instances ,]]
+            instances $cells target $target]
+        } else {
+          dict set endpoints $endpoint instances $cells
+          dict set endpoints $endpoint target $target
         }
       }
       hold {
@@ -43,10 +64,10 @@ foreach file $::env(ECO_ENDPOINT_FILES) {
   }
   close $stream
 }
-puts "top_eco: [dict size $endpoints] endpoints below the setup margin of $margin ns"
+puts "top_eco: [dict size $endpoints] endpoints below their setup margin, $margin ns or wider"
 dict for {endpoint entry} $endpoints {
-  puts [format "top_eco: %s %.4f ns in %s at %s from %s" $endpoint [dict get $entry slack] [dict get $entry mode] \
-    [dict get $entry corner] [dict get $entry start]]
+  puts [format "top_eco: %s %.4f ns in %s at %s from %s, margin %.4f ns" $endpoint [dict get $entry slack] \
+    [dict get $entry mode] [dict get $entry corner] [dict get $entry start] [dict get $entry target]]
 }
 
 # Time the routed top at the slow corner with the sign-off parasitics of the start
@@ -220,12 +241,13 @@ foreach endpoint [lsort -command {apply {{a b} {
   if {![dict exists $watch_start $endpoint]} {
     error "top_eco: no hold slack at the fast corner for $endpoint"
   }
+  set target [dict get $entry target]
   set flat [expr {[dict get $entry slack] + [endpoint_slack $object] - [dict get $alone_start $endpoint]}]
-  if {$flat >= $margin} {
+  if {$flat >= $target} {
     puts [format "top_eco: %s stands at %.4f ns flat after the sizes before it" $endpoint $flat]
     continue
   }
-  puts [format "top_eco: %s needs %.4f ns; it stands at %.4f ns flat" $endpoint [expr {$margin - $flat}] $flat]
+  puts [format "top_eco: %s needs %.4f ns; it stands at %.4f ns flat" $endpoint [expr {$target - $flat}] $flat]
   set candidates [lmap name [dict get $entry instances] {
     set instance [get_cells -quiet $name]
     if {[llength $instance] == 0} {
@@ -233,7 +255,7 @@ foreach endpoint [lsort -command {apply {{a b} {
     }
     set instance
   }]
-  while {$flat < $margin} {
+  while {$flat < $target} {
     set best ""
     set best_slack [endpoint_slack $object]
     foreach instance $candidates {
@@ -333,9 +355,18 @@ if {$faults > 0} {
 
 # Write the design and the list of changes
 write_db $::env(ECO_OUT_ODB)
-set changes [open $::env(ECO_CHANGES) w]
+# A cell sized more than once is listed once, from its first cell to its last.
+set sizes [dict create]
 foreach step $plan {
-  puts $changes "size\t[join $step \t]"
+  lassign $step name from to
+  if {[dict exists $sizes $name]} {
+    set from [lindex [dict get $sizes $name] 0]
+  }
+  dict set sizes $name [list $from $to]
+}
+set changes [open $::env(ECO_CHANGES) w]
+dict for {name step} $sizes {
+  puts $changes "size\t$name\t[join $step \t]"
 }
 close $changes
 puts "top_eco: wrote $::env(ECO_OUT_ODB) with [llength $plan] sizes"
