@@ -30,6 +30,50 @@ set_output_delay {*}$core -max [expr {3.0 + 0.25}] [get_ports {scan_out[0] scan_
 # gates drive long band wires at slews of 1 ns and more.
 set_max_transition 0.6 [current_design]
 
+# Keep time in hand on the paths that revision 2 rewires
+# Revision 2 puts spare gates before the registers named as old_d, new_d or move_flop in its
+# connection list, and loads the outputs of those named as q with its own gates and wires. Their data
+# pins ask for REV2_DATA_MARGIN ns more setup, as a clock uncertainty on their clock pins in place of
+# the constraints' 0.225 ns, and the outputs that it reads carry REV2_READ_LOAD pF more, so that the
+# repair leaves them the time and the drive that revision 2 takes.
+set rev2_data {}
+set rev2_read {}
+set stream [open $::env(REV2_CONNECTIONS)]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign [split $line "\t"] port kind object
+  if {$kind in {old_d new_d move_flop}} {
+    lappend rev2_data $object
+  } elseif {$kind eq "q"} {
+    lappend rev2_read $object
+  }
+}
+close $stream
+set rev2_flops [dict create]
+foreach cell [get_cells *] {
+  set name [string map {\\ ""} [get_full_name $cell]]
+  set register [lindex [split $name \$] 0]
+  if {($register in $rev2_data || $register in $rev2_read) && [string first \$ $name] > 0} {
+    dict lappend rev2_flops $register $cell
+  }
+}
+foreach register [lsort -unique [concat $rev2_data $rev2_read]] {
+  if {![dict exists $rev2_flops $register] || [llength [dict get $rev2_flops $register]] != 1} {
+    error "top_repair_modes: revision 2's register $register has no single flip-flop"
+  }
+  set flop [dict get $rev2_flops $register]
+  if {$register in $rev2_data} {
+    set_clock_uncertainty -setup [expr {0.225 + $::env(REV2_DATA_MARGIN)}] \
+      [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+  }
+  if {$register in $rev2_read} {
+    set_load $::env(REV2_READ_LOAD) [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == Q"]]
+  }
+}
+puts "top_repair_modes: [llength [lsort -unique $rev2_data]] data pins and [llength [lsort -unique $rev2_read]] outputs kept for revision 2"
+
 # Time scan_shift as a second mode at both corners
 # Case analysis in func holds the scan inputs and every scan data pin, so repair sees the shift
 # paths' hold and the scan nets' loads only in this mode.

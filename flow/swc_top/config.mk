@@ -108,6 +108,13 @@ export SRAM_CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 
 # budget, which leaves the 0.6 ns limit room for the band's tree to grow in routing.
 export STRIP_SKEW_BUDGET = 0.45
 export HOLD_SLACK_MARGIN = 0.1
+# Revision 2's paths keep time in hand through both timing repairs (top_repair_modes.tcl): its gate in
+# read-data bit 0 cost that data pin 0.53 ns of sign-off slack on release 1.5's layout, where the
+# repair after routing keeps 0.3 ns everywhere, and its wire to u_regfile.owner[0] added 0.034 pF to
+# that register's output (0.007 to 0.041 pF), which cost a path from it 0.26 ns.
+export REV2_CONNECTIONS = $(PROJECT_ROOT)/eco/rev2/connections.tsv
+export REV2_DATA_MARGIN = 0.4
+export REV2_READ_LOAD = 0.035
 
 # Routing
 # Diodes at the slice edges go in before global routing; the router repairs the remaining antennas.
