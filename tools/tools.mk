@@ -94,11 +94,16 @@ counts-top: $(SLICE_VIEWS)/swc_slice_slow.lib
 # A new netlist or a changed layout script drops every saved stage, because -o hides the netlist's age
 # from the stock rules. To restart from one stage by hand, run its do- target of the stock flow.
 SLICE_LAYOUT_INPUTS := $(wildcard flow/swc_slice/*) $(filter-out flow/scripts/top_%,$(wildcard flow/scripts/*))
-TOP_LAYOUT_INPUTS := $(wildcard flow/swc_top/* flow/scripts/* tools/hooks/top_*) eco/rev2/connections.tsv
+TOP_LAYOUT_INPUTS := $(wildcard flow/swc_top/* flow/scripts/* tools/hooks/top_*)
+# The top's repairs and its timing ECO read from revision 2's connection list only which registers it
+# rewires, by role: data for a register whose data input it changes, read for one whose output it loads.
+# Those lists, not the whole file, are their inputs.
+REV2_ROLES := $(shell awk -F'\t' '$$2 == "old_d" || $$2 == "new_d" || $$2 == "move_flop" {print "data:" $$3} \
+	$$2 == "q" {print "read:" $$3}' eco/rev2/connections.tsv | sort -u)
 $(SLICE_BUILD)/layout_inputs.sha256: $(SLICE_BUILD)/synth/swc_slice.v FORCE
 	$(call content_stamp,$(ROUTER_VARS_swc_slice),$< constraints/swc_slice.sdc $(SLICE_LAYOUT_INPUTS))
 $(TOP_BUILD)/layout_inputs.sha256: $(TOP_BUILD)/synth/swc_top.v FORCE
-	$(call content_stamp,$(ROUTER_VARS_swc_top),$< constraints/swc_top.sdc $(TOP_LAYOUT_INPUTS) \
+	$(call content_stamp,$(ROUTER_VARS_swc_top) $(REV2_ROLES),$< constraints/swc_top.sdc $(TOP_LAYOUT_INPUTS) \
 		$(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib $(SLICE_VIEWS)/swc_slice_fast.lib)
 $(SLICE_RESULTS)/1_2_yosys.v: $(SLICE_BUILD)/layout_inputs.sha256
 	mkdir -p $(@D)
@@ -414,7 +419,7 @@ ECO_SESSION = PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) CHECK_MODE=$$mod
 	$(ROUTER) -threads 4 -exit tools/eco/eco_endpoints.tcl
 
 $(TOP_ECO)/inputs.sha256: FORCE
-	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_HOLD_MARGIN) $(ECO_REWIRED_MARGIN) $(ECO_READ_MARGIN) $(ECO_MODES),$(TOP_RESULTS)/5_route.odb $(ECO_REWIRED) \
+	$(call content_stamp,$(ECO_SETUP_MARGIN) $(ECO_SETUP_FLOOR) $(ECO_HOLD_MARGIN) $(ECO_REWIRED_MARGIN) $(ECO_READ_MARGIN) $(ECO_MODES) $(REV2_ROLES),$(TOP_RESULTS)/5_route.odb \
 		$(SLICE_BUILD)/final/swc_slice.def $(SLICE_VIEWS)/swc_slice.lef $(SLICE_VIEWS)/swc_slice_slow.lib \
 		$(SLICE_VIEWS)/swc_slice_fast.lib constraints/swc_top.sdc constraints/swc_slice.sdc $(ECO_SCRIPTS))
 

@@ -624,6 +624,8 @@ dict for {port wanted} [dict merge $signal_ports $gate_ports] {
   }
 
   # Chain spare buffers from the pin toward the gates, one for every ECO_REPEAT_UM of the way
+  # A stage with no free repeater within ECO_BUFFER_UM is left out, as on the patch's own long nets: a
+  # repeater farther off would lengthen the wire it is there to cut.
   set stages [expr {int(ceil($distance / ($::env(ECO_REPEAT_UM) * $micron)))}]
   lassign $pin_point px py
   lassign $point gx gy
@@ -631,6 +633,11 @@ dict for {port wanted} [dict merge $signal_ports $gate_ports] {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
     set stage_point [list [expr {$px + $share * ($gx - $px)}] [expr {$py + $share * ($gy - $py)}]]
+    lassign [nearest_repeater $stage_point] repeater nearest
+    if {$nearest eq "" || $nearest > $::env(ECO_BUFFER_UM) * $micron} {
+      puts "func_eco: no free repeater near stage $stage of $port"
+      continue
+    }
     set name "eco_rev2_[string map {[ _ ] {}} $port]_fetched$stage"
     set driven [repeat $driven $stage_point $name "stage $stage of $port"]
   }
