@@ -23,9 +23,7 @@ slice_running[3]	q	u_regfile.slice_running[3]
 slice_fail[3]	q	u_regfile.slice_fail[3]
 wdata_bit4	q	u_bridge.held_wdata[4]
 rst_n_sync	mux_of	u_core_reset_sync.sync2
-rdata0_late	driver_in	u_regfile.response_rdata[0]/A
-rdata0_b	driver_in	u_regfile.response_rdata[0]/B
-rdata0_c	driver_in	u_regfile.response_rdata[0]/C
+rdata0_old	old_d	u_regfile.response_rdata[0]
 rdata0_new	new_d	u_regfile.response_rdata[0]
 rdata1_old	old_d	u_regfile.response_rdata[1]
 rdata1_new	new_d	u_regfile.response_rdata[1]
@@ -34,4 +32,3 @@ rdata4_new	new_d	u_regfile.response_rdata[4]
 bist_fail	spare_q	u_regfile.error[4]
 bist_fail_next	spare_d	u_regfile.error[4]
 u_regfile.error[4]	spare_reset	u_regfile.error[3]
-u_regfile.response_rdata[0]	move_flop	u_regfile.response_rdata[0]

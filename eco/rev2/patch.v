@@ -14,9 +14,7 @@ module swc_rev2_patch (
     input  wire       wdata_bit4,
     input  wire       rst_n_sync,
     input  wire       bist_fail,
-    input  wire       rdata0_late,
-    input  wire       rdata0_b,
-    input  wire       rdata0_c,
+    input  wire       rdata0_old,
     input  wire       rdata1_old,
     input  wire       rdata4_old,
     output wire       bist_fail_next,
@@ -30,10 +28,10 @@ module swc_rev2_patch (
     wire bist_fail_event;
     wire read_top;
     wire read_id;
-    wire rdata0_early;
     wire read_error;
     wire rdata1_set_n;
     wire rdata4_set_n;
+    wire rdata0_old_n;
     wire rdata1_old_n;
     wire rdata4_old_n;
 
@@ -47,20 +45,23 @@ module swc_rev2_patch (
     // The read data's synchronous reset comes from revision 1's own multiplexer.
     assign read_top = target_top & ~execute_write & (access_state[0] == access_state[1]);
     assign read_id = read_top & (top_index == 3'd0);
-    assign rdata0_early = rdata0_b & rdata0_c;
     assign read_error = read_top & (top_index == 3'd4);
     assign rdata1_set_n = ~(read_id & rst_n_sync);
     assign rdata4_set_n = ~(read_error & bist_fail & rst_n_sync);
 
     // Meet revision 1's late read data in the last gate before each register
-    // The old data arrives late, behind the read data's reset. Bit 0 takes the
-    // inputs of revision 1's last gate for it, a three-input NAND, so that its
-    // late input passes one gate. Bits 1 and 4 pass an inverter and a NAND gate.
-    sg13g2_a21oi_1 rdata0_gate (
-        .A1 (rdata0_late),
-        .A2 (rdata0_early),
-        .B1 (read_id),
-        .Y  (rdata0_new)
+    // The old data arrives late, behind the read data's reset, and passes an
+    // inverter and one gate beside its register: a NOR gate that clears bit 0
+    // and NAND gates that set bits 1 and 4 when the ID or ERROR is read.
+    sg13g2_inv_1 rdata0_invert (
+        .A (rdata0_old),
+        .Y (rdata0_old_n)
+    );
+
+    sg13g2_nor2_1 rdata0_merge (
+        .A (rdata0_old_n),
+        .B (read_id),
+        .Y (rdata0_new)
     );
 
     sg13g2_inv_1 rdata1_invert (
