@@ -56,7 +56,7 @@ from the routed layout and prints them in the form that the sign-off
 configuration takes. The table holds the outline and the taps together, so that
 one edit updates both when the outline changes.
 
-.. list-table:: Outline and supply taps, run r1 (um, from the lower left corner)
+.. list-table:: Outline and supply taps, run r9 (um, from the lower left corner)
    :header-rows: 1
 
    * - Item
@@ -64,16 +64,16 @@ one edit updates both when the outline changes.
      - y
    * - Die
      - 0 to 6,830.88
-     - 0 to 613.25
+     - 0 to 605.69
    * - ``VDD`` taps, on the north band's stripe
      - 683.09, 2,049.26, 3,415.44, 4,781.62, 6,147.79
-     - 410.44
+     - 402.88
    * - ``VDD_SW`` taps, on the stripe nearest the middle of the slice row
      - 683.09, 2,049.26, 3,415.44, 4,781.62, 6,147.79
-     - 222.92
+     - 218.36
    * - ``VSS`` taps, on the stripe along the slice row's north edge
      - 683.09, 2,049.26, 3,415.44, 4,781.62, 6,147.79
-     - 397.44
+     - 389.88
 
 The block's static IR drop was computed with ideal supplies at these taps. It
 came to 0.26% on ``VDD``, 0.28% on ``VSS`` and 0.16% on ``VDD_SW`` (run r8)
@@ -591,13 +591,13 @@ alone, with spare cells that the layout already held. Against revision 1:
 - No cell was added, removed, moved, turned or resized, fill cells included, and
   the outline, ports, pins and pin order are unchanged. The abstract LEF is
   therefore the same in everything that placement reads.
-- 47 spare cells of the top were wired in: 40 gates of the change, the
-  ``BIST_FAIL`` flop, and six inverters and buffers that carry signals to the
-  change. One NAND gate of revision 1 was left without a load, its inputs tied
-  low.
+- 58 spare cells of the top were wired in: 39 gates of the change, the
+  ``BIST_FAIL`` flop, and 18 inverters and buffers that carry signals to the
+  change. Every cell of revision 1 keeps its loads.
 - Every instance keeps its name, and every register stays on its own flop.
-- The ECO connected 97 nets. Its detailed routing changed the wiring of 131
-  nets, on Metal1 to TopMetal1 with vias Via1 to Via4 and TopVia1, so the masks
+- The ECO connected 115 nets. Its detailed routing changed the wiring of 468
+  nets, 353 of them not connected by the ECO, on Metal1 to TopMetal1 with vias
+  Via1 to Via4 and TopVia1, so the masks
   of those layers differ. The layers below Metal1 are revision 1's.
 - The slices are not changed.
 
@@ -608,16 +608,11 @@ for its timing, but not for its floorplan.
 Open items
 ----------
 
-- Revision 2 misses setup at read-data bit 0 (``u_regfile.response_rdata[0]``)
-  by 0.134 ns at the slow corner in ``func`` and ``slices_off``. The spare gate
-  that forms its new data stands beside the gate it replaces, 1.25 mm from the
-  register, and is slower than that gate. The path runs from the register
-  file's logic to the register, inside the block.
 - Utilization of the top's own area is below the specification's 52%, because
   the north band holds 20 rows: bands of 10 to 18 rows overflowed in global
   routing under the inner histogram SRAMs, and three attempts to lower it did
   not fit (the specification, section Floorplan).
-- The outline is 6,830.88 by 613.25 um (4,189,037 um2) against a goal of at most
+- The outline is 6,830.88 by 605.69 um (4,137,396 um2) against a goal of at most
   4,010,000 um2. A lower band changes the die height and the tap positions under
   Outline and supplies.
 - No tool here reads the UPF file in full. OpenROAD's ``read_upf`` (26Q2)

@@ -783,6 +783,14 @@ cells on its path in place, and routes only their nets again. A change may cost
 the top's own worst slack no more than 1 ps, and no endpoint that it speeds up
 may lose more hold slack than it has at the fast corner above 0.02 ns.
 
+The paths that a late change rewires (see *Changes after routing*) keep wider
+margins, because its spare gates cost them time: the data pins of the
+registers whose data the change takes over are sized toward 0.7 ns, and the
+paths that leave the registers whose outputs it reads toward 0.4 ns. The
+repairs after the clock tree and after routing prepare for it, with 0.4 ns more
+setup asked at those data pins and 0.035 pF more load on those outputs. The
+registers are those that revision 2's connection list names.
+
 Changes after routing
 ---------------------
 
@@ -801,13 +809,11 @@ then does the following on the routed, signed-off top:
    that the patch cell connects to, taking the flip-flop first, beside the
    register that it joins, and spares within 400 um of it before any other.
    Each spare is found by its name and its open outputs. A gate on a register's
-   data pin stands beside that register. A register whose path is too short for
-   a gate 70 um away moves to the spare flop beside its gate. Every cell keeps
-   its name, so the revision's sign-off configuration lists such a register as
-   retimed for its RTL and netlist comparisons. A signal is read from its
-   nearest copy with room under the fanout limit of 8, and one more than
-   200 um away is carried by spare buffers or inverter pairs, one for every
-   600 um.
+   data pin stands beside that register and meets its old data there through an
+   inverter. A signal is read from its nearest copy with room under the fanout
+   limit of 8, and one more than 200 um away is carried by spare buffers or
+   inverter pairs, one for every 600 um, each taken only within 200 um of its
+   place on the way.
 4. It routes only the nets that changed, with every cell, fill included, held in
    place, and stops if a cell would be added, removed, moved or resized. A gate
    or flop of revision 1 that is left without a load keeps its place with its

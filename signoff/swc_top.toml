@@ -14,9 +14,9 @@ gds = "build/flow/swc_top/results/ihp-sg13g2/swc_top/base/6_final.gds"
 # Supply taps: five on TopMetal2 for each rail, spread along the die (make taps-top prints them from
 # the routed database)
 [power]
-sources.VDD = [["TopMetal2", 683.09, 410.44], ["TopMetal2", 2049.26, 410.44], ["TopMetal2", 3415.44, 410.44], ["TopMetal2", 4781.62, 410.44], ["TopMetal2", 6147.79, 410.44]]
-sources.VDD_SW = [["TopMetal2", 683.09, 222.92], ["TopMetal2", 2049.26, 222.92], ["TopMetal2", 3415.44, 222.92], ["TopMetal2", 4781.62, 222.92], ["TopMetal2", 6147.79, 222.92]]
-sources.VSS = [["TopMetal2", 683.09, 397.44], ["TopMetal2", 2049.26, 397.44], ["TopMetal2", 3415.44, 397.44], ["TopMetal2", 4781.62, 397.44], ["TopMetal2", 6147.79, 397.44]]
+sources.VDD = [["TopMetal2", 683.09, 402.88], ["TopMetal2", 2049.26, 402.88], ["TopMetal2", 3415.44, 402.88], ["TopMetal2", 4781.62, 402.88], ["TopMetal2", 6147.79, 402.88]]
+sources.VDD_SW = [["TopMetal2", 683.09, 218.36], ["TopMetal2", 2049.26, 218.36], ["TopMetal2", 3415.44, 218.36], ["TopMetal2", 4781.62, 218.36], ["TopMetal2", 6147.79, 218.36]]
+sources.VSS = [["TopMetal2", 683.09, 389.88], ["TopMetal2", 2049.26, 389.88], ["TopMetal2", 3415.44, 389.88], ["TopMetal2", 4781.62, 389.88], ["TopMetal2", 6147.79, 389.88]]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -16,20 +16,15 @@ gds = "build/flow/swc_top/results/ihp-sg13g2/swc_top/rev2/6_final.gds"
 # Supply taps: five on TopMetal2 for each rail, spread along the die (make taps-top prints them from
 # the routed database)
 [power]
-sources.VDD = [["TopMetal2", 683.09, 410.44], ["TopMetal2", 2049.26, 410.44], ["TopMetal2", 3415.44, 410.44], ["TopMetal2", 4781.62, 410.44], ["TopMetal2", 6147.79, 410.44]]
-sources.VDD_SW = [["TopMetal2", 683.09, 222.92], ["TopMetal2", 2049.26, 222.92], ["TopMetal2", 3415.44, 222.92], ["TopMetal2", 4781.62, 222.92], ["TopMetal2", 6147.79, 222.92]]
-sources.VSS = [["TopMetal2", 683.09, 397.44], ["TopMetal2", 2049.26, 397.44], ["TopMetal2", 3415.44, 397.44], ["TopMetal2", 4781.62, 397.44], ["TopMetal2", 6147.79, 397.44]]
+sources.VDD = [["TopMetal2", 683.09, 402.88], ["TopMetal2", 2049.26, 402.88], ["TopMetal2", 3415.44, 402.88], ["TopMetal2", 4781.62, 402.88], ["TopMetal2", 6147.79, 402.88]]
+sources.VDD_SW = [["TopMetal2", 683.09, 218.36], ["TopMetal2", 2049.26, 218.36], ["TopMetal2", 3415.44, 218.36], ["TopMetal2", 4781.62, 218.36], ["TopMetal2", 6147.79, 218.36]]
+sources.VSS = [["TopMetal2", 683.09, 389.88], ["TopMetal2", 2049.26, 389.88], ["TopMetal2", 3415.44, 389.88], ["TopMetal2", 4781.62, 389.88], ["TopMetal2", 6147.79, 389.88]]
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_out[8]", "scan_out[9]", "scan_out[10]"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan, and the top's three chains are stitched by place after global placement; the RTL ties their outputs low"
-
-# Read-data bit 0 stands on a spare flop, which keeps its spare name
-[[retimed]]
-registers = ["u_regfile.response_rdata[0]"]
-reason = "revision 2 moves read-data bit 0 to the spare flop beside its new gate by wiring alone, and every cell keeps its name, so the register's flop is the spare spare_regfile_stack1_flop, while the old flop keeps the register's name with its inputs tied low and its output open"
 
 [[mode]]
 name = "func"
