@@ -36,21 +36,10 @@ set_max_transition 0.6 [current_design]
 # pins ask for REV2_DATA_MARGIN ns more setup, as a clock uncertainty on their clock pins in place of
 # the constraints' 0.225 ns, and the outputs that it reads carry REV2_READ_LOAD pF more, so that the
 # repair leaves them the time and the drive that revision 2 takes.
-set rev2_data {}
-set rev2_read {}
-set stream [open $::env(REV2_CONNECTIONS)]
-foreach line [split [read $stream] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lassign [split $line "\t"] port kind object
-  if {$kind in {old_d new_d move_flop}} {
-    lappend rev2_data $object
-  } elseif {$kind eq "q"} {
-    lappend rev2_read $object
-  }
-}
-close $stream
+source $::env(TOP_SCRIPTS)/top_rev2_registers.tcl
+set rev2_registers [rev2_registers $::env(REV2_CONNECTIONS)]
+set rev2_data [dict get $rev2_registers data]
+set rev2_read [dict get $rev2_registers read]
 set rev2_flops [dict create]
 foreach cell [get_cells *] {
   set name [string map {\\ ""} [get_full_name $cell]]
@@ -72,7 +61,7 @@ foreach register [lsort -unique [concat $rev2_data $rev2_read]] {
     set_load $::env(REV2_READ_LOAD) [get_nets -of_objects [get_pins -of_objects $flop -filter "lib_pin_name == Q"]]
   }
 }
-puts "top_repair_modes: [llength [lsort -unique $rev2_data]] data pins and [llength [lsort -unique $rev2_read]] outputs kept for revision 2"
+puts "top_repair_modes: [llength $rev2_data] data pins and [llength $rev2_read] outputs kept for revision 2"
 
 # Time scan_shift as a second mode at both corners
 # Case analysis in func holds the scan inputs and every scan data pin, so repair sees the shift
