@@ -406,7 +406,8 @@ ECO_READ_MARGIN := 0.4
 ECO_MODES := func slices_off scan_shift
 ECO_SIGNOFF_CORES ?= 4
 ECO_SCRIPTS := tools/eco/eco_endpoints.tcl tools/eco/top_eco.tcl tools/checks/flat_load.tcl tools/checks/write_netlist.tcl \
-	scripts/eco_compare.py flow/scripts/read_corner.tcl flow/scripts/lef_via_resistance.tcl flow/scripts/top_fastroute.tcl
+	scripts/eco_compare.py flow/scripts/read_corner.tcl flow/scripts/lef_via_resistance.tcl flow/scripts/top_fastroute.tcl \
+	flow/scripts/top_rev2_registers.tcl
 ECO_ENV := PLATFORM_DIR=$(IHP_PLATFORM) SRAM_DIR=$(SRAM_DIR) SLICE_VIEW_DIR=$(SLICE_VIEWS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 SIGNOFF_SLOW_SPEF := parasitics/slow_1p08V_125C.spef

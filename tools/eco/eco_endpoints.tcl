@@ -73,22 +73,10 @@ set hold_count [write_endpoints $out hold min $::env(ECO_HOLD_MARGIN)]
 # paths time that this base must hold in hand: the data pins of the first kind and the paths that
 # leave the second kind are written with their wider margins where they lie below them and over the
 # common one.
-set rewired [dict create]
-set stream [open $::env(ECO_REWIRED)]
-foreach line [split [read $stream] "\n"] {
-  if {$line eq "" || [string index $line 0] eq "#"} {
-    continue
-  }
-  lassign [split $line "\t"] port kind object
-  if {$kind in {old_d new_d move_flop}} {
-    dict set rewired $object data
-  } elseif {$kind eq "q" && ![dict exists $rewired $object]} {
-    dict set rewired $object read
-  }
-}
-close $stream
-foreach role {data read} {
-  if {[llength [dict keys [dict filter $rewired value $role]]] == 0} {
+source flow/scripts/top_rev2_registers.tcl
+set rewired [rev2_registers $::env(ECO_REWIRED)]
+dict for {role registers} $rewired {
+  if {[llength $registers] == 0} {
     error "eco_endpoints: no register of role $role in $::env(ECO_REWIRED)"
   }
 }
@@ -107,20 +95,23 @@ proc register_flop {register} {
   return $flops
 }
 set rewired_count 0
-dict for {register role} $rewired {
-  set flop [register_flop $register]
-  if {$role eq "data"} {
-    set margin $::env(ECO_REWIRED_MARGIN)
-    set ends [find_timing_paths -path_delay max -to [get_pins -of_objects $flop -filter "lib_pin_name == D"] \
-      -slack_max $margin]
-  } else {
-    set margin $::env(ECO_READ_MARGIN)
-    set ends [find_timing_paths -path_delay max -from [get_pins -of_objects $flop -filter "lib_pin_name == CLK"] \
-      -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
-  }
-  foreach end $ends {
-    if {[$end slack] * $::nanoseconds >= $::env(ECO_SETUP_MARGIN)} {
-      incr rewired_count [write_ends $out setup [list $end] $margin]
+# The registers whose outputs revision 2 reads come first, as they stand first in its connection list.
+foreach role {read data} {
+  foreach register [dict get $rewired $role] {
+    set flop [register_flop $register]
+    if {$role eq "data"} {
+      set margin $::env(ECO_REWIRED_MARGIN)
+      set ends [find_timing_paths -path_delay max -to [get_pins -of_objects $flop -filter "lib_pin_name == D"] \
+        -slack_max $margin]
+    } else {
+      set margin $::env(ECO_READ_MARGIN)
+      set ends [find_timing_paths -path_delay max -from [get_pins -of_objects $flop -filter "lib_pin_name == CLK"] \
+        -slack_max $margin -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    }
+    foreach end $ends {
+      if {[$end slack] * $::nanoseconds >= $::env(ECO_SETUP_MARGIN)} {
+        incr rewired_count [write_ends $out setup [list $end] $margin]
+      }
     }
   }
 }
