@@ -114,3 +114,7 @@ No change reached the cause. The release's layout (l4, sign-off run r7, power
 breakdown pb6) has 588 such cells drawing 0.403 mW, against 457 and 0.333 mW in
 release 1.3. They now draw from a strip that the channel straps feed
 (``runs/strip_ir_drop.rst``).
+
+Release 1.6's top (power breakdown pb7, on revision 2's sign-off run r10v, whose
+top holds the same cells as revision 1) has 391 such cells drawing 0.310 mW:
+125, 47, 93 and 126 before ``u_slice0`` to ``u_slice3``.
