@@ -76,7 +76,7 @@ one edit updates both when the outline changes.
      - 389.88
 
 The block's static IR drop was computed with ideal supplies at these taps. It
-came to 0.26% on ``VDD``, 0.28% on ``VSS`` and 0.16% on ``VDD_SW`` (run r8)
+came to 0.25% on ``VDD``, 0.30% on ``VSS`` and 0.15% on ``VDD_SW`` (run r9)
 against the 0.8% that the block may take, so any drop in your grid up to these
 points comes on top of it.
 
@@ -297,7 +297,7 @@ with the top's. The port budgets count from the mean over the top's own
 registers, which is what the block's sign-off sees. No memory is on ``ctl_clk``,
 and every ``ctl_clk`` register is in the top.
 
-.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca4)
+.. list-table:: Clock arrival (ns, earliest / mean / latest, run ca5)
    :header-rows: 1
 
    * - Clock
@@ -307,33 +307,33 @@ and every ``ctl_clk`` register is in the top.
      - Fast
    * - ``clk``
      - 9,070 registers, flat
-     - 2.400 / 2.515 / 2.763
-     - 1.529 / 1.613 / 1.769
-     - 1.045 / 1.106 / 1.208
+     - 2.430 / 2.557 / 2.789
+     - 1.543 / 1.638 / 1.784
+     - 1.052 / 1.124 / 1.215
    * - ``clk``
      - 48 memory clock pins, flat
-     - 1.286 / 1.676 / 2.422
-     - 0.863 / 1.104 / 1.565
-     - 0.627 / 0.785 / 1.088
+     - 1.241 / 1.644 / 2.468
+     - 0.840 / 1.085 / 1.591
+     - 0.613 / 0.770 / 1.100
    * - ``clk``
      - 2,202 registers, top alone
-     - 2.580 / 2.694 / 2.763
-     - 1.613 / 1.715 / 1.769
-     - 1.089 / 1.159 / 1.208
+     - 2.533 / 2.696 / 2.789
+     - 1.588 / 1.725 / 1.784
+     - 1.073 / 1.173 / 1.215
    * - ``clk``
      - 32 memory clock pins, top alone
-     - 1.286 / 1.319 / 1.358
-     - 0.863 / 0.887 / 0.917
-     - 0.627 / 0.644 / 0.665
+     - 1.241 / 1.251 / 1.263
+     - 0.840 / 0.846 / 0.853
+     - 0.613 / 0.617 / 0.621
    * - ``ctl_clk``
      - 154 registers
-     - 2.558 / 2.568 / 2.577
-     - 1.587 / 1.593 / 1.599
-     - 1.072 / 1.076 / 1.082
+     - 2.516 / 2.527 / 2.535
+     - 1.560 / 1.568 / 1.574
+     - 1.056 / 1.061 / 1.066
 
 The histogram SRAMs' clock pins, all four of each macro, take a tree of their own
-that leads the registers that launch into them by 0.50 to 0.53 ns at the fast
-corner and 1.36 to 1.42 ns at the slow one (run c8, against 0.42 ns planned at
+that leads the registers that launch into them by 0.54 to 0.58 ns at the fast
+corner and 1.44 to 1.50 ns at the slow one (run c9, against 0.42 ns planned at
 the fast corner; specification, section *Clocking and port budgets*), so they
 arrive well ahead of the top's registers. The window SRAMs'
 pins in the slices arrive with the slices' registers.

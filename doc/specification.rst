@@ -725,11 +725,11 @@ branches that launch and capture do not share.
 
 The tap is chosen on the placed top's estimated wires, on which the demand read
 0.16 to 0.27 ns, so the repair finds the SRAM inputs at least 0.15 ns clear there.
-Routing has added up to 0.20 ns to the offset, which read 0.51 to 0.67 ns on
-the routed top of release 1.4 and 0.50 to 0.53 ns on that of release 1.5. The
-tree scales by about 2.6 from the fast corner to the slow one, so the offset is
-about 1.4 to 1.7 ns there. Setup of the
-register-to-SRAM paths loses the offset, and the read-data registers gain it.
+Routing adds to the offset, which reads 0.54 to 0.58 ns on the routed top of
+release 1.6 (integration notes, *Clock arrival*). The tree scales by about 2.6
+from the fast corner to the slow one, so the offset is about 1.4 to 1.7 ns
+there. Setup of the register-to-SRAM paths loses the offset, and the read-data
+registers gain it.
 
 The south strip's registers hang on their own subtree, whose trunk tap is chosen
 from the arrivals once the tree is built, for the least flat skew over the
