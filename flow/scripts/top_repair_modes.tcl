@@ -40,18 +40,9 @@ source $::env(TOP_SCRIPTS)/top_rev2_registers.tcl
 set rev2_registers [rev2_registers $::env(REV2_CONNECTIONS)]
 set rev2_data [dict get $rev2_registers data]
 set rev2_read [dict get $rev2_registers read]
-set rev2_flops [dict create]
-foreach cell [get_cells *] {
-  set name [string map {\\ ""} [get_full_name $cell]]
-  set register [lindex [split $name \$] 0]
-  if {($register in $rev2_data || $register in $rev2_read) && [string first \$ $name] > 0} {
-    dict lappend rev2_flops $register $cell
-  }
-}
-foreach register [lsort -unique [concat $rev2_data $rev2_read]] {
-  if {![dict exists $rev2_flops $register] || [llength [dict get $rev2_flops $register]] != 1} {
-    error "top_repair_modes: revision 2's register $register has no single flip-flop"
-  }
+set rev2_all [lsort -unique [concat $rev2_data $rev2_read]]
+set rev2_flops [rev2_flops top_repair_modes $rev2_all]
+foreach register $rev2_all {
   set flop [dict get $rev2_flops $register]
   if {$register in $rev2_data} {
     set_clock_uncertainty -setup [expr {0.225 + $::env(REV2_DATA_MARGIN)}] \
