@@ -81,24 +81,12 @@ dict for {role registers} $rewired {
   }
 }
 
-# Find a register's flip-flop by the name that synthesis gave it
-proc register_flop {register} {
-  set flops {}
-  foreach cell [get_cells *] {
-    if {[string first "$register\$" [get_full_name $cell]] == 0 && [get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-      lappend flops $cell
-    }
-  }
-  if {[llength $flops] != 1} {
-    error "eco_endpoints: rewired register $register has [llength $flops] flip-flops"
-  }
-  return $flops
-}
+set rewired_flops [rev2_flops eco_endpoints [lsort -unique [concat {*}[dict values $rewired]]]]
 set rewired_count 0
 # The registers whose outputs revision 2 reads come first, as they stand first in its connection list.
 foreach role {read data} {
   foreach register [dict get $rewired $role] {
-    set flop [register_flop $register]
+    set flop [dict get $rewired_flops $register]
     if {$role eq "data"} {
       set margin $::env(ECO_REWIRED_MARGIN)
       set ends [find_timing_paths -path_delay max -to [get_pins -of_objects $flop -filter "lib_pin_name == D"] \

@@ -25,13 +25,11 @@ foreach file $::env(ECO_ENDPOINT_FILES) {
           error "top_eco: no margin in $file: $line"
         }
         dict lappend endpoints_of_mode $mode $endpoint
-        if {[dict exists $endpoints $endpoint]} {
-          set target [expr {max($target, [dict get $endpoints $endpoint target])}]
-        }
         # An endpoint written for several paths (from each register whose output revision 2 loads) is
-        # sized on the cells of all of them, and judged by its worst.
+        # sized on the cells of all of them, toward the widest margin, and judged by its worst.
         set cells [split $instances ,]
         if {[dict exists $endpoints $endpoint]} {
+          set target [expr {max($target, [dict get $endpoints $endpoint target])}]
           foreach name [dict get $endpoints $endpoint instances] {
             if {$name ni $cells} {
               lappend cells $name
