@@ -85,3 +85,8 @@ same figures as r9s) and revision 2 whole (r10v): SIGNOFF OPEN with the die
 area goal alone open, setup +0.007 ns at ``u_mbist.fail_q``, hold +0.116 ns.
 ``make checks-rev2`` on r10s and r10v (c10v) gave c9v's figures again: flat
 setup +0.005 ns at ``u_mbist.fail_q``, fast hold +0.066 ns, skew 0.384 ns.
+
+q6: once the repairs and the timing ECO found revision 2's flip-flops through
+one procedure, the top and revision 2 were laid out again; their DEF and GDS,
+the slice's GDS and the ECO's endpoint and change lists were byte-identical to
+those of r10v.
